@@ -232,8 +232,8 @@ a clear. The interface field of a refused read's response is zero.
 
 A rejection record's ``lost`` field is the number of rejection-class records
 lost since the last one that was written, saturating at 255. The ``context``
-field holds the context that the lookup found, or zero on a miss or a
-disagreement. A retire on a zero count sends a rejection-class record with
+field holds the context that the lookup found, or zero on a miss, a
+disagreement or a clear. A retire on a zero count sends a rejection-class record with
 reason 11, the interface in ``context`` and zero IDs.
 
 Rejection reasons
@@ -314,7 +314,7 @@ Way   b = 0     b = 1     b = 2     b = 3     b = 4     b = 5     b = 6     b = 
 
 The masks are linearly independent, within each way and over all 32 bits. With
 them, every one of 100 random sets of 1,024 keys was placed in the four ways
-and at most 33 stash entries (the reference model's stash sizing run).
+and at most 35 stash entries (the reference model's stash sizing run).
 
 Table access order
 ------------------
@@ -328,7 +328,9 @@ packets before them. The same order holds for the stash, the port register and
 the clear.
 
 The state field of a context read, and a whole drain register read, are taken
-in the cycle that the read is at stage 6, like the decision.
+in the cycle that the read is at stage 6, like the decision. A global register
+is read in the cycle that the read is at stage 8, where the refused count of
+earlier packets has already been raised.
 
 Clear
 ~~~~~
@@ -426,7 +428,10 @@ the first one among the 16. A retire record also needs the second place, and is
 lost and counted when a completion record takes it. A completion record waits in its
 interface's record_pending bit until an entry is free, so no completion is
 lost. A record written at the end of cycle ``t`` can be on ``status_data`` from
-cycle ``t+1``.
+cycle ``t+1``. An entry that the agent takes in cycle ``t`` is free for the
+records of cycle ``t+1``. A completion record written in the same cycle that a
+transition to error is accepted leaves record_pending set for the error's
+record.
 
 Credits
 -------

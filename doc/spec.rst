@@ -1,0 +1,273 @@
+tdi_lock specification
+======================
+
+tdi_lock is the trusted device-interface lock and drain unit of one host port.
+It sits between the link's transaction layer on the west edge and the
+accelerator fabric on the east edge, takes one request or configuration packet
+in every cycle, and forwards each passing request exactly 9 cycles later with
+its 7-bit interface context. Failing requests are dropped at egress with a
+rejection record and a credit returned to the link. The block is one flat
+ASAP7 level at 1.0 GHz with 22 SRAM macros and about 46,000 cells.
+
+What is seen at the ports and registers, cycle by cycle, is defined in the
+tdi_lock interface note. This document gives the structure behind it: the
+pipeline, the memories, the lock and drain mechanism, the clocking, the
+floorplan and the budgets that size them.
+
+Function
+--------
+
+Each request carries a 16-bit requester ID and a 20-bit stream ID. A 4-way
+hashed table maps up to 1,024 such pairs to one of 128 interface contexts. The
+context then selects three kinds of entry:
+
+- the context entry, with the lock state, the bound encryption stream and the
+  translation and request enables;
+- the stream entry of the encryption stream that the packet arrived on, with
+  its key state and owner;
+- one range entry in each of the 16 range slots, each a locked MMIO range of
+  a 40-bit base page and a 20-bit page count with read and write access bits.
+
+A translated request passes only in state run, with translation enabled, on
+the bound stream, with a keyed stream entry owned by the interface. A request
+that hits a valid locked range in state locked or run needs the bound stream,
+the trusted bit and the access bit for its direction. The full rule list is in
+the interface note, Request rules.
+
+Configuration packets arrive in-band on the same port. They write and read
+every table entry, start lock-state transitions, open and close the port,
+clear all tables and set a count in error state. Responses and records leave
+on the 64-bit status port.
+
+Pipeline
+--------
+
+A packet on the pins in cycle ``p`` is captured by rank 1 and is in stage
+``k`` in cycle ``p+k``. Payload ranks exist at edges 1 to 9, so ``req_out``
+comes from rank 9 and the latency is 9 cycles by construction. Nothing stalls.
+
+===== ============= ========================================================= ==============
+Stage Unit          Work                                                      Region
+===== ============= ========================================================= ==============
+1     ingress       classify, four way hashes, stash compare, configuration   west zone
+                    decode, way and stream addresses
+2     lookup        way reads ready, key compare, merge with the stash,       beside the ways
+                    context index, transition judge
+3     fan-out       context index to the context table and all range slots    central channel
+4     range         each slot compares the page with its range, registers     beside each slot
+                    hit and access bits locally
+5     merge         slot results, context and stream entries converge         central channel
+6     decide        rules with the live lock state and blocked flag           central channel
+7     carry         station toward the east zone                              east zone
+8     egress        purge and overflow check, count update, status record,    east zone
+                    own credit
+9     output        ``req_out`` register                                      east edge
+===== ============= ========================================================= ==============
+
+The page is known at stage 1 and reaches the range slots during stages 1 to
+3, so only the 7-bit context index is late. The two serial SRAM reads are the
+way read at edge 2 and the context and range read at edge 4. The stream table
+is indexed by the packet's own encryption stream, so it is read at edge 2 in
+parallel with the ways.
+
+Every table is read, and written by configuration, at exactly one edge. A
+configuration packet uses its own slot for its table access, so it never
+collides with a request, and each packet sees every earlier packet's writes.
+
+Memories
+--------
+
+All SRAMs are single-port ASAP7 fakeram macros behind one wrapper each, with
+one access per cycle.
+
+============ ================== ===== ========= ==============================
+Table        Macro              Count Index     Entry
+============ ================== ===== ========= ==============================
+lookup ways  fakeram_256x64     4     8-bit     valid, requester ID, stream
+                                      hash      ID, context
+context      fakeram7_128x64    1     interface state (from registers), bound
+                                                stream, enables
+stream       fakeram7_256x32    1     enc.      key state, owner
+                                      stream
+range slot   fakeram7_128x64    16    interface base page, count, valid, read,
+                                                write, spare
+============ ================== ===== ========= ==============================
+
+The shipped models of ``fakeram_256x64`` and ``fakeram7_256x32`` OR new data
+into the old word, and ``fakeram7_128x64`` ships none. We use our own
+plain-overwrite models of all three for every simulation.
+
+The SRAM Liberty views are typical-only, so a 10% derate applies to the macros
+at every corner, and every figure that rests on them is an estimate.
+
+Lookup and stash
+~~~~~~~~~~~~~~~~
+
+Four single-entry ways of 256 cannot hold every set of 1,024 pairs. With the
+four hash functions of the interface note, a maximum matching over 100 random
+sets left at most 35 pairs for a stash (mean 21.7, the reference model's stash sizing run). A 48-entry register
+stash is compared at stage 1 and merged at stage 2. Software places pairs with
+cuckoo moves and the stash. Hits that give the same context count as one, so
+a pair can be moved by writing its new copy before it removes the old one.
+Hits that disagree are rejected.
+
+Lock state and drain
+--------------------
+
+The lock state of each interface is held in registers beside the decision
+logic, not in the context table. A transition takes effect in whichever cycle
+its count reaches zero, and a single-port table that serves a request in every
+cycle cannot take that write. The context entry's state field is filled from
+the registers on every read.
+
+The drain tracker keeps, for each of the 128 interfaces, the state, a blocked
+flag, a pending flag with its target, a done bit, a record-pending bit and a
+10-bit count of outstanding non-posted requests. Egress raises a count and the
+retire port lowers it, both in one cycle if need be.
+
+A transition command is judged at stage 2. An accepted one sets the blocked
+flag, which the decision (stage 6) and egress (stage 8) read in the next
+cycle. Requests of that interface are then rejected at the decision and those
+already past it are purged at egress. The transition completes when the count
+is zero, but never before the command's own slot has passed egress, so every
+request older than the command has met the blocked flag at egress. The
+decision reads the state registers in its own cycle, so no request is judged
+on a state copied before the transition completed.
+
+A transition to error takes effect at once and replaces a pending one. In
+error the agent can write the count, so an interface whose retire was lost can
+be recovered without a reset.
+
+The done bit tells that the last accepted transition has completed. A separate
+record-pending bit holds the completion record until a status queue entry is
+free, and new transitions other than to error are refused while it is set, so
+no completion is lost or reported for the wrong command.
+
+The protocol was model-checked before the drain tracker's RTL was written. The
+models and their findings are in the tdi_lock protocol models note.
+
+Status and credits
+------------------
+
+The status queue has 32 entries, of which 16 are kept for responses to reads
+and transition commands. The agent keeps at most 16 responses outstanding,
+which covers the round trip at one read per cycle. Completion and rejection
+records use the other 16. Rejection records are lost when those are full, and
+the next one carries the number lost. ``status_ready`` never stalls the
+pipeline.
+
+Credits pass from ``credit_in`` to ``credit_out`` in a fixed 3 cycles, through
+a pin register in the east zone, a sum register in the central channel and an
+output register at the west edge. Each packet that does not leave east adds
+one credit at egress. A sum above 255 is carried into the next cycle.
+
+Reset
+-----
+
+``rst_n`` is synchronized by two flops behind a wrapper, then distributed as a
+synchronous reset through two register ranks replicated for each region, so
+every region leaves reset in the same cycle. The clock runs during reset. The
+SRAM contents survive a reset, the stash and all registers do not. The port is
+closed after reset, so every request is rejected until configuration opens it.
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 1.0 ns in function mode and 10 ns in scan
+shift. All flip-flops are rising edge.
+
+Payload ranks are gated by their valid bit and other wide registers by their
+enables, through one clock gate wrapper on the kit's ICG cell with its test
+enable on ``scan_en``.
+
+The SRAM clock pins get their own branch, at least 45 ps ahead of the register
+tree's mean arrival at FF and about 75 ps at SS, since buffer delay scales by
+about 0.6 between the corners. The 1,579 SRAM signal inputs need 65 ps of hold
+at FF (50 ps, the 10% derate and 10 ps of uncertainty), and the advance takes
+most of it off the hold buffers. Registers on port paths stay within 30 ps of
+the mean.
+
+Scan
+----
+
+Full scan uses 8 chains of about 1,560 flops each, muxed-D (``SDFH``), stitched
+by location after placement with the chain ends at the west edge. The
+synthesized flops are swapped to scan flops by our own script. The reset
+synchronizer's flops are not scanned.
+
+Floorplan
+---------
+
+The first estimate was about 7,500 um2 of cells and 9,300 um2 of macros. At
+56% that gives about 30,000 um2, a die of about 275 x 110 um. The outline is
+recomputed from the synthesized netlist by the floorplan script and fixed at
+RTL freeze.
+
+::
+
+   x:   0     35        80       118                     205        270
+   N  | west | way0 way1 | ctx str | slot0..7 (2 high)   |   east    |
+   C  | zone | ---------- central channel, about 21 um --- |   zone    |
+   S  |      | way2 way3 | logic   | slot8..15 (2 high)  |           |
+
+- The macros sit in a north band and a south band, flush with the core edge,
+  one macro high (42 um, or 43.2 um for two 128x64 stacked).
+- Columns face in pairs across a pin channel of about 8 um, in orientations R0
+  and MY only, with placement blockages in the channels. The macro pins are on
+  M4.
+- The west zone holds ingress, configuration decode, status and credit out.
+  The east zone holds egress, the drain counters, credit in and retire.
+- Payload ranks 1 to 4 sit in the west zone, rank 5 in the central channel and
+  ranks 6 to 9 in the east zone.
+- Pins are on the west and east edges only, on M4 and M6.
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, and M5 and M7 run north-south, so over the bands
+only M6 carries east-west signals. A 42 um band has 656 M6 tracks. Each long
+hop of the payload is split over the two bands, about 330 bits over each, with
+M4 in the channel for the rest.
+
+The grid uses rails on M1 and M2, straps on M5 over logic and macros, and a
+mesh on M8 and M9 with the block pins on M9. M6 and M7 carry no straps. Every
+M5 to M8 via stack lands an M6 pad under its M8 strap, so the M8 pitch and
+width over the bands are chosen to keep at least 65% of M6 free. That leaves
+426 of 656 tracks per band, enough for the 330 payload bits with margin, where
+the earlier floor of 40% (262 tracks) was 68 tracks short.
+
+Budgets at SS
+-------------
+
+Setup uses 30 ps uncertainty, 5% OCV and 10% on the SRAMs, so the access of
+218 ps becomes 240 ps and the setup of 50 ps becomes 55 ps.
+
+=================================================== ==========================
+Path                                                Estimate
+=================================================== ==========================
+way read, key compare, context index register       240 + 100 + 80 + 50 wire
+                                                    = 470 ps
+context index to 17 macros over 180 um, SRAM clock  60 + 200 + 30 mux + 55
+75 ps early                                         setup + 75 = 420 ps
+slot read, borrow-free 40-bit subtract, 20-bit      240 + 450 + 30 + 30
+compare, local register                             = 750 ps
+drain counter update                                about 300 ps
+input ports (400 and 500 ps budgets)                first rank within 10 um of
+                                                    the pin
+``req_out`` (550 ps budget)                         rank 9 within 10 um of the
+                                                    pin, 420 ps left
+=================================================== ==========================
+
+Static IR drop is at most 3% per rail, with the SRAMs at full read rate:
+2.0 mW for each 256x64, 1.2 mW for each 128x64 and 0.8 mW for the 256x32,
+29.2 mW in all. SLVT stays under 35% of cells because synthesis maps to LVT
+and only timing repair may use SLVT.
+
+Verification
+------------
+
+The interface note and a cycle-level reference model in Python came before
+the RTL. The testbench is self-checking and was written from the interface
+note without the RTL. Its workload run sustains one packet per cycle and
+prints the payload rate and the one latency seen. The lock and drain protocol
+is model-checked in Murphi.

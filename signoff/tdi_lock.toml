@@ -1,0 +1,47 @@
+include = "signoff/tdi_lock.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement, so the RTL ties scan_out low"
+
+# RESET
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous reset pin, released through the two-flop synchronizer"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
