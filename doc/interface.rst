@@ -456,12 +456,14 @@ Reset
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer and a distribution of two more register ranks. The logic is in
-reset from the third cycle after ``rst_n`` falls, so ``rst_n`` must stay low
-for at least 4 cycles. Let cycle 0 be the
+reset from the third cycle after ``rst_n`` falls, and its outputs, which come
+straight from registers, are idle from the fourth. ``rst_n`` must stay low for
+at least 4 cycles. Let cycle 0 be the
 cycle in which ``rst_n`` rises. The unit leaves reset in cycle 4, or in cycle 5
 when the synchronizer's first flop misses the edge at the end of cycle 0. The
 link and the fabric send no packet, credit or retire before cycle 5, and the
-unit accepts a packet in cycle 5. While the unit is in reset:
+unit accepts a packet in cycle 5. While the unit is in reset, from the cycle
+after it enters reset on:
 
 - ``req_out_valid`` and ``status_valid`` are low and ``credit_out`` is zero;
 - packets, credits and retires are ignored;
