@@ -43,15 +43,13 @@ module tdi_drain (
   localparam logic [1:0] RUN = 2'd2;
   localparam logic [1:0] ERROR = 2'd3;
 
-  localparam logic [9:0] COUNT_FULL = 10'd1023;
-
-  // STATE PER INTERFACE
+  // REGISTERS
 
   // A transition sets and clears pending and blocked together, so one flop holds both.
   logic [INTERFACES-1:0] blocked;
   logic [INTERFACES-1:0] done;
   logic [INTERFACES-1:0] record_pending;
-  logic [INTERFACES-1:0] armed;            // completion allowed, from p+8
+  logic [INTERFACES-1:0] armed;                    // drain may complete, from p+8
   logic [1:0]            state [INTERFACES];
   logic [1:0]            target [INTERFACES];     // last accepted transition
   logic [9:0]            count [INTERFACES];
@@ -60,41 +58,109 @@ module tdi_drain (
   logic [6:0]            shift_interface [SHIFT];
   logic [15:0]           retire_error_count;
 
-  logic [INTERFACES-1:0] in_error;
+  // DECODE
 
-  for (genvar i = 0; i < INTERFACES; i++) begin : g_error
-    assign in_error[i] = state[i] == ERROR;
-  end
-
-  // TRANSITION JUDGE
-
-  logic [1:0] judge_state;
-  logic       judge_pending;
-  logic       judge_record;
+  logic       retire_valid;
+  logic [6:0] retire_interface;
   logic       to_error;
-  logic       drain_allowed;
-  logic       error_accept;
-  logic       drain_accept;
 
-  assign judge_state = state[cmd_interface];
-  assign judge_pending = blocked[cmd_interface];
-  assign judge_record = record_pending[cmd_interface];
+  assign retire_valid = retire[7];
+  assign retire_interface = retire[6:0];
   assign to_error = cmd_target == ERROR;
 
-  always_comb begin
-    case (judge_state)
-      UNLOCKED: drain_allowed = cmd_target == LOCKED;
-      LOCKED:   drain_allowed = cmd_target == UNLOCKED || cmd_target == RUN;
-      RUN:      drain_allowed = cmd_target == UNLOCKED || cmd_target == LOCKED;
-      default:  drain_allowed = cmd_target == UNLOCKED;
-    endcase
+  // EVENTS PER INTERFACE
+
+  // Every event is decided from the interface's own registers, so the 128-way selects feed only
+  // the outputs and stay off the update paths.
+  logic [INTERFACES-1:0] in_error;
+  logic [INTERFACES-1:0] zero;
+  logic [INTERFACES-1:0] full;
+  logic [INTERFACES-1:0] errors;
+  logic [INTERFACES-1:0] drains;
+  logic [INTERFACES-1:0] completes;
+  logic [INTERFACES-1:0] arms;
+  logic [INTERFACES-1:0] raised;
+  logic [INTERFACES-1:0] lowered;
+  logic [INTERFACES-1:0] written;
+  logic [INTERFACES-1:0] retire_missed;
+  logic [INTERFACES-1:0] first;
+  logic [INTERFACES-1:0] taken;
+  logic [INTERFACES-1:0] state_high;
+  logic [INTERFACES-1:0] state_low;
+
+  for (genvar i = 0; i < INTERFACES; i++) begin : g_event
+    logic command_hit;
+    logic egress_hit;
+    logic retire_hit;
+    logic write_hit;
+    logic drain_allowed;
+
+    assign command_hit = cmd_valid && cmd_interface == 7'(i);
+    assign egress_hit = eg_valid && eg_interface == 7'(i);
+    assign retire_hit = retire_valid && retire_interface == 7'(i);
+    assign write_hit = cw_valid && cw_interface == 7'(i);
+
+    assign in_error[i] = state[i] == ERROR;
+    assign zero[i] = count[i] == 10'd0;
+    assign full[i] = &count[i];
+    assign state_high[i] = state[i][1];
+    assign state_low[i] = state[i][0];
+
+    always_comb begin
+      case (state[i])
+        UNLOCKED: drain_allowed = cmd_target == LOCKED;
+        LOCKED:   drain_allowed = cmd_target == UNLOCKED || cmd_target == RUN;
+        RUN:      drain_allowed = cmd_target == UNLOCKED || cmd_target == LOCKED;
+        default:  drain_allowed = cmd_target == UNLOCKED;
+      endcase
+    end
+
+    assign errors[i] = command_hit && to_error && (!in_error[i] || blocked[i]);
+    assign drains[i] = command_hit && !to_error && !blocked[i] && !record_pending[i] && drain_allowed;
+
+    // While a drain is pending only a transition to error can be accepted, and it wins.
+    assign completes[i] = blocked[i] && armed[i] && zero[i] && !errors[i];
+    assign arms[i] = shift_valid[SHIFT-1] && shift_interface[SHIFT-1] == 7'(i);
+
+    assign raised[i] = egress_hit && eg_non_posted && !blocked[i] && !in_error[i] && !full[i];
+    assign written[i] = write_hit && in_error[i];
+    assign lowered[i] = retire_hit && !zero[i];
+    assign retire_missed[i] = retire_hit && zero[i] && !written[i];
+
+    assign taken[i] = rec_take && first[i];
   end
 
-  assign error_accept = to_error && (judge_state != ERROR || judge_pending);
-  assign drain_accept = !to_error && !judge_pending && !judge_record && drain_allowed;
-  assign cmd_accept = cmd_valid && (error_accept || drain_accept);
+  // LOWEST RECORD FIRST
 
-  // DECISION
+  // Heap-ordered tree over record_pending: valid rises towards the root, and the enable that
+  // comes back down is kept only by the lowest pending interface.
+  logic node_valid [2*INTERFACES-1];
+  logic node_enable [2*INTERFACES-1];
+
+  for (genvar i = 0; i < INTERFACES; i++) begin : g_leaf
+    assign node_valid[INTERFACES-1+i] = record_pending[i];
+    assign first[i] = node_enable[INTERFACES-1+i] && record_pending[i];
+  end
+
+  for (genvar k = 0; k < INTERFACES-1; k++) begin : g_node
+    assign node_valid[k] = node_valid[2*k+1] || node_valid[2*k+2];
+    assign node_enable[2*k+1] = node_enable[k];
+    assign node_enable[2*k+2] = node_enable[k] && !node_valid[2*k+1];
+  end
+
+  assign node_enable[0] = 1'b1;
+
+  // OUTPUTS
+
+  function automatic logic [INTERFACES-1:0] index_mask(int bit_index);
+    logic [INTERFACES-1:0] mask;
+    for (int i = 0; i < INTERFACES; i++) begin
+      mask[i] = 1'((i >> bit_index) & 1);
+    end
+    return mask;
+  endfunction
+
+  assign cmd_accept = |(errors | drains);
 
   assign dec_state = state[dec_interface];
   assign dec_blocked = blocked[dec_interface];
@@ -106,88 +172,23 @@ module tdi_drain (
                           blocked[dec_interface],
                           state[dec_interface]};
 
-  // EGRESS
-
-  logic [9:0] egress_count;
-  logic       up;
-
-  assign egress_count = count[eg_interface];
   assign eg_purge = blocked[eg_interface] || in_error[eg_interface];
-  assign eg_overflow = egress_count == COUNT_FULL;
-  assign up = eg_valid && eg_non_posted && !eg_purge && !eg_overflow;
-
-  // COUNT WRITE AND RETIRE
-
-  logic       write;
-  logic       retire_valid;
-  logic [6:0] retire_interface;
-  logic [9:0] retire_count;
-  logic       retire_zero;
-  logic       down;
+  assign eg_overflow = full[eg_interface];
 
   assign cw_accept = in_error[cw_interface];
-  assign write = cw_valid && cw_accept;
-
-  assign retire_valid = retire[7];
-  assign retire_interface = retire[6:0];
-  assign retire_count = count[retire_interface];
-  assign retire_zero = retire_count == 10'd0;
-  assign down = retire_valid && !retire_zero;
 
   // A count write overrides a retire of its interface in the same cycle, and that retire is not reported.
-  assign retire_error = retire_valid && retire_zero && !(write && cw_interface == retire_interface);
+  assign retire_error = |retire_missed;
   assign retire_error_interface = retire_interface;
   assign retire_errors = retire_error_count;
-
-  logic [9:0] count_up;
-  logic [9:0] count_down;
-
-  assign count_up = egress_count + 10'd1;
-  assign count_down = retire_count - 10'd1;
-
-  // COMPLETION RECORDS, LOWEST INTERFACE FIRST
-
-  logic       node_valid [2*INTERFACES-1];
-  logic [6:0] node_interface [2*INTERFACES-1];
-
-  for (genvar i = 0; i < INTERFACES; i++) begin : g_leaf
-    assign node_valid[INTERFACES-1+i] = record_pending[i];
-    assign node_interface[INTERFACES-1+i] = 7'(i);
-  end
-
-  for (genvar k = 0; k < INTERFACES-1; k++) begin : g_node
-    assign node_valid[k] = node_valid[2*k+1] || node_valid[2*k+2];
-    assign node_interface[k] = node_valid[2*k+1] ? node_interface[2*k+1] : node_interface[2*k+2];
-  end
 
   // A waiting record always carries the present lock state, since only an error can change the
   // state meanwhile and an error replaces the record.
   assign rec_valid = node_valid[0];
-  assign rec_interface = node_interface[0];
-  assign rec_state = state[rec_interface];
+  assign rec_state = {|(first & state_high), |(first & state_low)};
 
-  // EVENTS PER INTERFACE
-
-  logic [INTERFACES-1:0] judged;
-  logic [INTERFACES-1:0] errors;
-  logic [INTERFACES-1:0] drains;
-  logic [INTERFACES-1:0] completes;
-  logic [INTERFACES-1:0] taken;
-  logic [INTERFACES-1:0] arms;
-  logic [INTERFACES-1:0] raised;
-  logic [INTERFACES-1:0] lowered;
-  logic [INTERFACES-1:0] written;
-
-  for (genvar i = 0; i < INTERFACES; i++) begin : g_event
-    assign judged[i] = cmd_accept && cmd_interface == 7'(i);
-    assign errors[i] = judged[i] && to_error;
-    assign drains[i] = judged[i] && !to_error;
-    assign completes[i] = blocked[i] && armed[i] && count[i] == 10'd0 && !judged[i];
-    assign taken[i] = rec_take && rec_valid && rec_interface == 7'(i);
-    assign arms[i] = shift_valid[SHIFT-1] && shift_interface[SHIFT-1] == 7'(i);
-    assign raised[i] = up && eg_interface == 7'(i);
-    assign lowered[i] = down && retire_interface == 7'(i);
-    assign written[i] = write && cw_interface == 7'(i);
+  for (genvar b = 0; b < 7; b++) begin : g_encode
+    assign rec_interface[b] = |(first & index_mask(b));
   end
 
   // LOCK STATE AND FLAGS
@@ -204,7 +205,7 @@ module tdi_drain (
       end
     end else begin
       for (int i = 0; i < INTERFACES; i++) begin
-        if (judged[i]) begin
+        if (errors[i] || drains[i]) begin
           target[i] <= cmd_target;
         end
 
@@ -225,7 +226,7 @@ module tdi_drain (
           record_pending[i] <= 1'b0;
         end
 
-        if (judged[i] || completes[i]) begin
+        if (errors[i] || completes[i]) begin
           armed[i] <= 1'b0;
         end else if (arms[i]) begin
           armed[i] <= 1'b1;
@@ -234,8 +235,11 @@ module tdi_drain (
     end
   end
 
-  // A command accepted for an interface drops that interface's earlier entry, so that a drain
-  // cancelled by error cannot arm a later drain before its own p+8.
+  // ARMING AT p+8
+
+  // An entry exists only while its drain is pending, when a transition to error is the one command
+  // the interface accepts. Such a command drops the entry, so that the cancelled drain cannot arm
+  // a later one before its own p+8.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < SHIFT; k++) begin
@@ -243,10 +247,10 @@ module tdi_drain (
         shift_interface[k] <= '0;
       end
     end else begin
-      shift_valid[0] <= cmd_accept && !to_error;
+      shift_valid[0] <= |drains;
       shift_interface[0] <= cmd_interface;
       for (int k = 1; k < SHIFT; k++) begin
-        shift_valid[k] <= shift_valid[k-1] && !(cmd_accept && cmd_interface == shift_interface[k-1]);
+        shift_valid[k] <= shift_valid[k-1] && !(cmd_valid && to_error && cmd_interface == shift_interface[k-1]);
         shift_interface[k] <= shift_interface[k-1];
       end
     end
@@ -264,9 +268,9 @@ module tdi_drain (
         if (written[i]) begin
           count[i] <= cw_value;
         end else if (raised[i] && !lowered[i]) begin
-          count[i] <= count_up;
+          count[i] <= count[i] + 10'd1;
         end else if (lowered[i] && !raised[i]) begin
-          count[i] <= count_down;
+          count[i] <= count[i] - 10'd1;
         end
       end
     end
@@ -284,6 +288,10 @@ module tdi_drain (
 
   assert property (@(posedge clk) disable iff (rst) (armed & ~blocked) == '0);
   assert property (@(posedge clk) disable iff (rst) (completes & record_pending) == '0);
-  assert property (@(posedge clk) disable iff (rst) !(write && up && cw_interface == eg_interface));
+  assert property (@(posedge clk) disable iff (rst) (written & raised) == '0);
+
+  for (genvar k = 0; k < SHIFT; k++) begin : g_check
+    assert property (@(posedge clk) disable iff (rst) !shift_valid[k] || blocked[shift_interface[k]]);
+  end
 
 endmodule
