@@ -391,7 +391,18 @@ the decision (reason 7) and purged at egress (reason 12).
 
 The command response is written to the status queue in cycle ``p+8``, and
 says whether the command was accepted. The completion record carries the state
-reached.
+reached. A transition to error writes its completion record as early as the
+end of ``p+3``, before its command response, so the agent must accept the two
+in either order.
+
+The agent must keep two rules that the unit cannot check, because the
+protocol models show a count that is too low without them:
+
+- after a reset of the unit alone, it starts no drain transition until the
+  fabric holds no request of this port and no retire is on its way, the same
+  condition as for opening the port;
+- it sends a count write only for an interface in error with no transition
+  pending and every transition command of that interface answered.
 
 Counts
 ~~~~~~

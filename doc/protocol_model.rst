@@ -93,8 +93,8 @@ pipeline     2          2     interface 0 carries requests, retires and count
 ============ ========= =========== ====== ==========================================
 Model        States    Rules fired Time   Result
 ============ ========= =========== ====== ==========================================
-messages     2,642,359 14,814,006  83 s   no error, 7 covers hit, 3 liveness properties hold
-pipeline     197,818   9,063,189   87 s   no error, 7 covers hit, 1 liveness property holds
+messages     2,642,359 14,814,006  85 s   no error, 7 covers hit, 3 liveness properties hold
+pipeline     197,818   9,063,189   88 s   no error, 7 covers hit, 1 liveness property holds
 ============ ========= =========== ====== ==========================================
 
 The covers show that the interesting cases are reached: an error that cancels
@@ -107,10 +107,10 @@ overflow, and an error record written before its response.
 What the models leave out
 -------------------------
 
-Both models leave out posted requests as far as counts go, the lookup and the
-request rules (a request passes only on the port, blocked, error and its
-count), the clear command, closing the port, rejection records and retire
-records. A retire on a zero count cannot happen in the pipeline model, because
+Both models leave out the lookup and the request rules (a request passes only
+on the port, blocked, error and its count), the clear command, closing the
+port, rejection records and retire records. Posted requests appear only in the
+pipeline model, where they are checked at egress but not counted. A retire on a zero count cannot happen in the pipeline model, because
 it has no reset, and is asserted never to happen.
 
 The message model handles each packet in one step, so it says nothing about
@@ -149,8 +149,15 @@ We had to decide these points, which the tdi_lock interface does not state:
   interface's record in the same cycle, so both records are sent.
 - The tracker arms completion through a 5-entry shift register of accepted
   drains, one entry per cycle from ``p+3`` to ``p+7``, and a per-interface
-  armed bit. An accepted command of an interface removes that interface's
-  entry and clears its armed bit (counterexample 4).
+  armed bit. A transition command to error removes its interface's entry,
+  and an accepted error or a completion clears the armed bit
+  (counterexample 4). An entry exists only while its drain is pending, when
+  error is the one command the interface accepts, so the removal needs no
+  result from the judge.
+- While a completion record waits, its state always equals the interface's
+  lock state, because only an error can change the state meanwhile and the
+  error replaces the record. The tracker therefore keeps no separate record
+  state.
 
 The models also show where the ``p+8`` bound matters. Egress alone would be
 safe with completion from ``p+4``, since every request decided before the flag
@@ -210,8 +217,8 @@ interface.
    unlock completes at the end of ``p+8``. The rule requires the end of
    ``p+12``.
 
-Failing on purpose
-------------------
+Deliberate failures
+-------------------
 
 Each model was run once with a rule broken, to see that its checks can fail.
 
@@ -229,5 +236,5 @@ pipeline     cancelled drain kept in the shift register       arming differs fro
 pipeline     count write without the agent rule               count never below the requests outstanding
 pipeline     egress purges only on blocked                    request passed egress outside the state it was
                                                               decided in
-pipeline     drain accepted while a record waits              drain record ahead of its response
+pipeline     drain accepted while a record waits              completion over a waiting record
 ============ ================================================ ===================================================

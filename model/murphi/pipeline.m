@@ -125,7 +125,7 @@ begin
   end;
 end;
 
--- a command may not follow its interface's count write in the next slot
+-- no count write right behind an unanswered command of its interface
 function command_ok(command: 1..INTERFACES * 4): boolean;
 begin
   if calm & command_target(command) = IN_ERROR then
@@ -355,7 +355,6 @@ begin
       unit[id].pending := true;
       unit[id].target := target;
       unit[id].done := false;
-      unit[id].armed := false;
     elsif complete[id] then
       unit[id].state := unit[id].target;
       unit[id].blocked := false;
@@ -394,10 +393,11 @@ begin
   end;
 
   -- ACCEPTED DRAINS, p+3 TO p+7
+  -- a command to error drops its interface's entry, accepted or not
   for k := SHIFT-1 to 1 by -1 do
     next := shift[k - 1];
-    if next.valid then
-      if accept[next.id] then
+    if next.valid & command > 0 then
+      if command_id = next.id & target = IN_ERROR then
         clear_shift(next);
       end;
     end;
