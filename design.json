@@ -59,7 +59,9 @@
       "+test=clear",
       "+test=reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=sweep",
+      "+test=random +seed=3 +spread=1"
     ]
   },
   "spec": "doc/spec.rst",

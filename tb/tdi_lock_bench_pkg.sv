@@ -20,6 +20,7 @@ package tdi_lock_bench_pkg;
     localparam int EXPECT_RECORD  = 2;
 
     localparam int WATCHDOG_CYCLES = 30000;
+    localparam int SWEEP_WATCHDOG_CYCLES = 200000;
     localparam int FAILURE_LIMIT   = 10;
 
     typedef struct {
@@ -1366,6 +1367,278 @@ package tdi_lock_bench_pkg;
       settle();
     endtask
 
+    // DRAIN SWEEP OVER EVERY INTERFACE
+
+    // Hold back a packet that is answered while 12 responses are out
+    task make_room();
+      while (responses_outstanding >= 12)
+        tick();
+    endtask
+
+    // Drain register of an interface with no completion record waiting
+    task check_drain(int iface, logic [1:0] state, bit pending, bit done, logic [1:0] target,
+                     int count, string note);
+      make_room();
+      read_entry(TABLE_DRAIN, 4'd0, 8'(iface));
+      expect_record(drain_value(state, pending, pending, done, 1'b0, target, count),
+                    pending ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_FF3F, note);
+    endtask
+
+    // Context entry as the sweep writes it, with the state field
+    task check_state_field(int iface, logic [1:0] state, string note);
+      make_room();
+      read_entry(TABLE_CONTEXT, 4'd0, 8'(iface));
+      expect_record({1'b0, 63'(context_entry(8'(iface), 1'b0, 1'b1) | 64'(state))}, '1, note);
+    endtask
+
+    // Every field, target included, is zero after a reset
+    task check_reset_values(string note);
+      for (int i = 0; i < INTERFACES; i++) begin
+        make_room();
+        read_entry(TABLE_DRAIN, 4'd0, 8'(i));
+        expect_record(64'd0, '1, note);
+      end
+      idle(12);
+    endtask
+
+    task wait_all_quiet();
+      int limit;
+      bit busy;
+      idle(3);
+      limit = 2000;
+      do begin
+        busy = 1'b0;
+        for (int i = 0; i < INTERFACES; i++)
+          if (model.pending[i] || model.record_pending[i])
+            busy = 1'b1;
+        if (busy)
+          tick();
+        limit--;
+      end while (busy && limit > 0);
+      if (busy)
+        fail("transitions of the sweep do not complete");
+    endtask
+
+    task test_sweep();
+      int pair [INTERFACES];
+      int held [INTERFACES];
+      int order [$];
+      int i;
+
+      start_run(1'b0);
+      check_reset_values("drain register after the first reset");
+      clear_tables();
+      for (i = 0; i < INTERFACES; i++) begin
+        write_context(i, 8'(i), 1'b0, 1'b1);
+        pair[i] = new_pair(7'(i), -1);
+        write_pair(pair[i], 7'(i), 1'b1);
+        order.push_back(i);
+      end
+      set_port(1'b1);
+      fabric_retires = 1'b0;
+      ready_mode = READY_HIGH;
+      idle(4);
+
+      // UNLOCKED TO LOCKED, COMPLETED BY THE RETIRES
+      order.shuffle();
+      foreach (order[n]) begin
+        i = order[n];
+        held[i] = 1 + i % 3;
+        repeat (held[i]) begin
+          plain_request(pair[i], 1'b1);
+          expect_forward(i, "non-posted request in unlocked");
+        end
+        plain_request(pair[i], 1'b0);
+        expect_forward(i, "posted request in unlocked");
+      end
+      idle(10);
+      order.shuffle();
+      foreach (order[n]) begin
+        i = order[n];
+        make_room();
+        transition(i, LOCKED);
+        expect_accepted(1'b1, "unlocked to locked with requests outstanding");
+        plain_request(pair[i], 1'(chance(50)));
+        expect_reason(REASON_BLOCKED, "blocked while the lock drains");
+      end
+      idle(10);
+      foreach (order[n])
+        check_drain(order[n], UNLOCKED, 1'b1, 1'b0, LOCKED, held[order[n]], "lock waits for its retires");
+      order.shuffle();
+      foreach (order[n])
+        repeat (held[order[n]])
+          retire_now(order[n]);
+      wait_all_quiet();
+      foreach (order[n]) begin
+        check_drain(order[n], LOCKED, 1'b0, 1'b1, UNLOCKED, 0, "locked after the last retire");
+        check_state_field(order[n], LOCKED, "state field in locked");
+      end
+
+      // LOCKED TO RUN WITH ONE REQUEST OUTSTANDING
+      order.shuffle();
+      foreach (order[n]) begin
+        i = order[n];
+        plain_request(pair[i], 1'b0);
+        expect_forward(i, "posted request in locked");
+        plain_request(pair[i], 1'b1);
+        expect_forward(i, "non-posted request in locked");
+        count_write(i, 5);
+      end
+      idle(10);
+      foreach (order[n])
+        check_drain(order[n], LOCKED, 1'b0, 1'b1, UNLOCKED, 1, "count write refused in locked");
+      order.shuffle();
+      foreach (order[n]) begin
+        make_room();
+        transition(order[n], RUN);
+        expect_accepted(1'b1, "locked to run");
+      end
+      idle(10);
+      foreach (order[n])
+        check_drain(order[n], LOCKED, 1'b1, 1'b0, RUN, 1, "run waits for its retire");
+      order.shuffle();
+      foreach (order[n])
+        retire_now(order[n]);
+      wait_all_quiet();
+      foreach (order[n]) begin
+        check_drain(order[n], RUN, 1'b0, 1'b1, UNLOCKED, 0, "run after the retire");
+        check_state_field(order[n], RUN, "state field in run");
+      end
+
+      // RUN TO ERROR, HALF OF THEM WITH A DRAIN PENDING
+      order.shuffle();
+      foreach (order[n]) begin
+        i = order[n];
+        plain_request(pair[i], 1'b0);
+        expect_forward(i, "posted request in run");
+        plain_request(pair[i], 1'b1);
+        expect_forward(i, "non-posted request in run");
+        count_write(i, 6);
+      end
+      idle(10);
+      foreach (order[n])
+        if (order[n] % 2 == 1) begin
+          make_room();
+          transition(order[n], UNLOCKED);
+          expect_accepted(1'b1, "run to unlocked with a request outstanding");
+        end
+      idle(10);
+      order.shuffle();
+      foreach (order[n]) begin
+        i = order[n];
+        make_room();
+        transition(i, ERROR);
+        expect_accepted(1'b1, i % 2 == 1 ? "error cancels a pending drain" : "run to error");
+        plain_request(pair[i], 1'(chance(50)));
+        expect_reason(REASON_ERROR, "rejected in error");
+      end
+      idle(10);
+      foreach (order[n])
+        count_write(order[n], 2 + order[n] % 5);
+      wait_all_quiet();
+      idle(10);
+      foreach (order[n]) begin
+        check_drain(order[n], ERROR, 1'b0, 1'b1, UNLOCKED, 2 + order[n] % 5, "count written in error");
+        check_state_field(order[n], ERROR, "state field in error");
+      end
+      order.shuffle();
+      foreach (order[n])
+        retire_now(order[n]);
+      idle(3);
+      foreach (order[n]) begin
+        check_drain(order[n], ERROR, 1'b0, 1'b1, UNLOCKED, 1 + order[n] % 5, "retire lowers a written count");
+        count_write(order[n], 0);
+      end
+      idle(10);
+
+      // ERROR TO UNLOCKED AND A RETIRE ON A ZERO COUNT
+      order.shuffle();
+      foreach (order[n]) begin
+        make_room();
+        transition(order[n], UNLOCKED);
+        expect_accepted(1'b1, "error to unlocked");
+      end
+      wait_all_quiet();
+      foreach (order[n]) begin
+        check_drain(order[n], UNLOCKED, 1'b0, 1'b1, UNLOCKED, 0, "unlocked again");
+        check_state_field(order[n], UNLOCKED, "state field in unlocked");
+      end
+      order.shuffle();
+      foreach (order[n])
+        retire_now(order[n]);
+      foreach (order[n]) begin
+        plain_request(pair[order[n]], 1'b1);
+        expect_forward(order[n], "non-posted request after a retire on a zero count");
+      end
+      idle(10);
+      foreach (order[n])
+        check_drain(order[n], UNLOCKED, 1'b0, 1'b1, UNLOCKED, 1, "retire on a zero count ignored");
+      foreach (order[n])
+        retire_now(order[n]);
+      idle(3);
+      foreach (order[n])
+        check_drain(order[n], UNLOCKED, 1'b0, 1'b1, UNLOCKED, 0, "count back to zero");
+      settle();
+      expect_global(GLOBAL_RETIRE_ERRORS, INTERFACES, "one retire on a zero count per interface");
+      expect_global(GLOBAL_REFUSED, 2 * INTERFACES, "count writes refused outside error");
+
+      // COUNT LIMIT ON EVERY INTERFACE
+      repeat (COUNT_LIMIT)
+        foreach (order[n])
+          plain_request(pair[order[n]], 1'b1);
+      idle(10);
+      foreach (order[n]) begin
+        check_drain(order[n], UNLOCKED, 1'b0, 1'b1, UNLOCKED, COUNT_LIMIT, "count at its limit");
+        plain_request(pair[order[n]], 1'b1);
+        expect_reason(REASON_OVERFLOW, "non-posted request at the limit");
+        plain_request(pair[order[n]], 1'b0);
+        expect_forward(order[n], "posted request at the limit");
+      end
+      idle(10);
+      foreach (order[n])
+        check_drain(order[n], UNLOCKED, 1'b0, 1'b1, UNLOCKED, COUNT_LIMIT, "dropped request leaves the count");
+      order.shuffle();
+      foreach (order[n]) begin
+        make_room();
+        transition(order[n], ERROR);
+        expect_accepted(1'b1, "error at the limit");
+        count_write(order[n], 0);
+      end
+      wait_all_quiet();
+      foreach (order[n]) begin
+        make_room();
+        transition(order[n], UNLOCKED);
+        expect_accepted(1'b1, "unlocked after the limit");
+      end
+      wait_all_quiet();
+      foreach (order[n])
+        check_drain(order[n], UNLOCKED, 1'b0, 1'b1, UNLOCKED, 0, "count written back to zero");
+
+      // RESET WITH EVERY KIND OF STATE HELD
+      order.shuffle();
+      foreach (order[n]) begin
+        i = order[n];
+        if (i % 4 != 3) begin
+          plain_request(pair[i], 1'b1);
+          expect_forward(i, "request outstanding at the reset");
+        end
+      end
+      idle(10);
+      foreach (order[n]) begin
+        i = order[n];
+        make_room();
+        transition(i, i % 4 == 1 ? ERROR : LOCKED);
+        expect_accepted(1'b1, "transition in flight at the reset");
+      end
+      ready_mode = READY_LOW;
+      idle(4);
+      reset_unit(0.2, 5, 1'b0);
+      ready_mode = READY_HIGH;
+      check_reset_values("drain register after a reset in use");
+      expect_global(GLOBAL_RETIRE_ERRORS, 0, "retire errors after the reset");
+      settle();
+    endtask
+
     // Mixed traffic, with reads only while fewer responses than the limit are out
     task mixed_traffic(int cycles, int pairs [$], int bad_pair, int response_limit);
       int pair;
@@ -1800,6 +2073,7 @@ package tdi_lock_bench_pkg;
     localparam int RANDOM_STREAMS = 16;
 
     int random_ifaces [$];
+    bit random_spread;              // lock commands, retires and drain reads over every interface
     int random_pairs [$];
 
     function logic [7:0] random_stream();
@@ -1887,7 +2161,7 @@ package tdi_lock_bench_pkg;
       int way;
       int index;
       choice = pick(0, 99);
-      iface = chance(90) ? random_ifaces[pick(0, random_ifaces.size() - 1)] : pick(0, 127);
+      iface = chance(random_spread ? 40 : 90) ? random_ifaces[pick(0, random_ifaces.size() - 1)] : pick(0, 127);
       pair = random_pairs[pick(0, random_pairs.size() - 1)];
       in_clear = cycle - model.clear_start < CLEAR_SLOTS;
       if (choice < 40 && writes_allowed)
@@ -1918,8 +2192,14 @@ package tdi_lock_bench_pkg;
             send(config_packet(OP_PORT, 4'(pick(0, 15)), 4'(pick(0, 15)), 8'(pick(0, 255)), 7'(pick(0, 127)),
                                2'(pick(0, 3)), data));
           end
-          default: count_write(iface, chance(75) ? 0 : pick(1, 3));
+          default:
+            if (random_spread)
+              count_write(error_interface(iface), chance(40) ? 0 : chance(60) ? pick(1, 3) : pick(4, COUNT_LIMIT));
+            else
+              count_write(iface, chance(75) ? 0 : pick(1, 3));
         endcase
+      else if (random_spread && choice < 55 && responses_outstanding < SHARED_ENTRIES)
+        read_entry(TABLE_DRAIN, 4'd0, 8'(iface));
       else if (choice < 65 && responses_outstanding < SHARED_ENTRIES)
         case (pick(0, 7))
           0: read_entry(TABLE_WAY, 4'(pick(0, 4)), 8'(pick(0, 255)));
@@ -1931,6 +2211,8 @@ package tdi_lock_bench_pkg;
           6: read_entry(TABLE_GLOBAL, 4'd0, 8'(pick(0, 4)));
           default: read_entry(4'(pick(7, 15)), 4'd0, 8'(pick(0, 255)));
         endcase
+      else if (random_spread && choice < 85 && responses_outstanding < SHARED_ENTRIES)
+        transition(iface, chance(75) ? next_state(model.state[iface]) : 2'(pick(0, 3)));
       else if (choice < 85 && responses_outstanding < SHARED_ENTRIES)
         transition(iface, model.state[iface] == ERROR && chance(70) ? UNLOCKED : 2'(pick(0, 3)));
       else if (choice < 92 && !in_clear)
@@ -1942,9 +2224,33 @@ package tdi_lock_bench_pkg;
         tick();
     endtask
 
+    // Target that the state allows, error now and then
+    function logic [1:0] next_state(logic [1:0] state);
+      if (chance(15))
+        return ERROR;
+      case (state)
+        UNLOCKED: return LOCKED;
+        LOCKED:   return chance(70) ? RUN : UNLOCKED;
+        RUN:      return chance(50) ? LOCKED : UNLOCKED;
+        default:  return UNLOCKED;
+      endcase
+    endfunction
+
+    // An interface in error from a random start, or the given one if none is
+    function int error_interface(int iface);
+      int start;
+      start = pick(0, INTERFACES - 1);
+      for (int k = 0; k < INTERFACES; k++)
+        if (model.state[(start + k) % INTERFACES] == ERROR)
+          return (start + k) % INTERFACES;
+      return iface;
+    endfunction
+
     task random_cycle(bit writes_allowed);
       if (chance(2))
         next_retire = {1'b1, 7'(random_ifaces[pick(0, random_ifaces.size() - 1)])};
+      else if (random_spread && chance(3))
+        next_retire = {1'b1, 7'(pick(0, INTERFACES - 1))};
       if (chance(4))
         next_credit = pick(0, 255);
       if (chance(88)) begin
@@ -1966,7 +2272,8 @@ package tdi_lock_bench_pkg;
       clear_tables();
       random_ifaces.delete();
       random_pairs.delete();
-      while (random_ifaces.size() < 12) begin
+      random_spread = $test$plusargs("spread");
+      while (random_ifaces.size() < (random_spread ? 32 : 12)) begin
         iface = pick(0, 127);
         foreach (random_ifaces[k])
           if (random_ifaces[k] == iface)
@@ -1975,7 +2282,7 @@ package tdi_lock_bench_pkg;
           random_ifaces.push_back(iface);
       end
       foreach (random_ifaces[k])
-        repeat (4) begin
+        repeat (random_spread ? 2 : 4) begin
           pair = new_pair(7'(random_ifaces[k]), chance(20) ? 4 : -1);
           random_pairs.push_back(pair);
         end
@@ -2062,9 +2369,9 @@ package tdi_lock_bench_pkg;
       model = new();
     endfunction
 
-    task watchdog();
-      #(period_ns * WATCHDOG_CYCLES * 1ns);
-      $display("MISMATCH watchdog: run %s still going after %0d cycles", test_name, WATCHDOG_CYCLES);
+    task watchdog(int cycles);
+      #(period_ns * cycles * 1ns);
+      $display("MISMATCH watchdog: run %s still going after %0d cycles", test_name, cycles);
       failures++;
       finish_run();
     endtask
@@ -2086,7 +2393,7 @@ package tdi_lock_bench_pkg;
         seed = 0;
 
       fork
-        watchdog();
+        watchdog(test_name == "sweep" ? SWEEP_WATCHDOG_CYCLES : WATCHDOG_CYCLES);
       join_none
 
       case (test_name)
@@ -2094,6 +2401,7 @@ package tdi_lock_bench_pkg;
         "lookup":   test_lookup();
         "rules":    test_rules();
         "drain":    test_drain();
+        "sweep":    test_sweep();
         "status":   test_status();
         "credits":  test_credits();
         "clear":    test_clear();
