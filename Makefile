@@ -14,7 +14,7 @@ SIGNOFF := signoff run $(CONFIG) -j $(NUM_THREADS)
 run_openroad = @mkdir -p $(LOGS); echo "openroad $(2)"; \
   $(OPENROAD) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: synth floorplan pdn scan place early ci ci-flow bench model test-model signoff FORCE
+.PHONY: synth floorplan pdn scan place groute picture early ci ci-flow bench model test-model signoff FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -69,6 +69,14 @@ $(FLOW)/5_place.odb: $(STAMPS)/place.sha
 	$(call run_openroad,5_place,flow/place.tcl)
 
 # CHECKS
+# Global routing is a congestion check of the placed design here, with its overflow in the log.
+groute: place
+	$(call run_openroad,6_groute,flow/groute.tcl)
+
+picture: place
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW)/5_place.odb PICTURE_PNG=runs/place.png \
+	  $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
+
 early: place
 	$(SIGNOFF) --early $(FLOW)/5_place.odb --out build/signoff-early
 

@@ -9,15 +9,13 @@ import tempfile
 from pathlib import Path
 
 EXTRACT_ENV = "TDI_FLOORPLAN_FACTS"
-ROOT = Path(os.environ[EXTRACT_ENV].split(os.pathsep)[0]) if os.environ.get(EXTRACT_ENV) \
-    else Path(__file__).absolute().parent.parent
-FLOW = ROOT / "build" / "flow"
 
 UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 2.5
 ASPECT_TOLERANCE = 0.01
 BAND_DEPTH_UM = 43.2
+MACRO_COUNT = (18, 22)          # 12 to 16 range slots and six other tables
 ORIENTATIONS = {"R0", "MY"}
 PIN_LAYERS = {"M4", "M6"}
 TOP_SIGNAL_LAYER = "M7"
@@ -110,7 +108,7 @@ def extract(root, scan_db, place_db, out_path):
 
     # Routing layer settings
     settings = []
-    for script in sorted((ROOT / "flow").glob("*.tcl")):
+    for script in sorted((Path(root) / "flow").glob("*.tcl")):
         for line in script.read_text().splitlines():
             match = re.search(r"set_routing_layers.*-signal\s+(\S+)", line)
             if match:
@@ -183,7 +181,7 @@ def extract(root, scan_db, place_db, out_path):
             sequential[family] = sequential.get(family, 0) + 1
     facts["sequential"] = sequential
 
-    report = FLOW / "reports" / "scan_chains.txt"
+    report = Path(root) / "build" / "flow" / "reports" / "scan_chains.txt"
     facts["chain_report"] = report.read_text() if report.exists() else None
 
     Path(out_path).write_text(json.dumps(facts, indent=1, sort_keys=True) + "\n")
@@ -230,7 +228,7 @@ def judge(facts):
     macros = fact("macros") or []
     blockages = fact("blockages") or []
     if core is not None:
-        checks.judge("macro count", 18 <= len(macros) <= 22, f"{len(macros)} macros")
+        checks.judge("macro count", MACRO_COUNT[0] <= len(macros) <= MACRO_COUNT[1], f"{len(macros)} macros")
         bad_orient = [m["name"] for m in macros if m["orient"] not in ORIENTATIONS]
         checks.judge("macro orientation R0 or MY", not bad_orient,
                      f"wrong: {', '.join(bad_orient)}" if bad_orient else "")
@@ -263,7 +261,10 @@ def judge(facts):
         for macro in macros:
             box = macro["box"]
             x = box[2] if macro["orient"] == "MY" else box[0]
-            probe = [x + 0.5, box[1], x + 0.6, box[3]] if macro["orient"] == "MY" else [x - 0.6, box[1], x - 0.5, box[3]]
+            if macro["orient"] == "MY":
+                probe = [x + 0.5, box[1], x + 0.6, box[3]]
+            else:
+                probe = [x - 0.6, box[1], x - 0.5, box[3]]
             covered = any(not b["soft"] and b["box"][0] <= probe[0] and b["box"][2] >= probe[2]
                           and b["box"][1] <= probe[1] + EDGE_TOLERANCE_UM
                           and b["box"][3] >= probe[3] - EDGE_TOLERANCE_UM for b in blockages)
@@ -352,18 +353,20 @@ def main():
     parser.add_argument("--facts", type=Path, help="judge this facts file instead of the databases")
     args = parser.parse_args()
 
+    root = Path(__file__).absolute().parent.parent
+    flow = root / "build" / "flow"
     if args.facts is None:
-        scan_db = FLOW / "4_scan.odb"
-        place_db = FLOW / "5_place.odb"
+        scan_db = flow / "4_scan.odb"
+        place_db = flow / "5_place.odb"
         missing = [str(path) for path in (scan_db, place_db) if not path.exists()]
         if missing:
             print(f"FAIL  databases missing: {', '.join(missing)}")
             print("0 passed, 1 failed")
             return 1
-        facts_path = FLOW / "reports" / "floorplan_facts.json"
+        facts_path = flow / "reports" / "floorplan_facts.json"
         facts_path.parent.mkdir(parents=True, exist_ok=True)
         with tempfile.TemporaryDirectory() as scratch:
-            paths = os.pathsep.join(str(path) for path in (ROOT, scan_db, place_db, facts_path))
+            paths = os.pathsep.join(str(path) for path in (root, scan_db, place_db, facts_path))
             result = subprocess.run(["openroad", "-python", "-no_init", "-no_splash", "-exit", str(Path(__file__).absolute())],
                                     env=dict(os.environ, **{EXTRACT_ENV: paths}),
                                     cwd=scratch, capture_output=True, text=True)

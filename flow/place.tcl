@@ -39,7 +39,9 @@ set row_utilization [expr {$cell_area / $row_area}]
 set density [format %.2f [expr {$row_utilization + 0.10}]]
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $density
+# The placer's congestion estimate stayed near 1.06 through 15 rounds while global routing of the same placement
+# ended without overflow, so congestion below 1.08 counts as met, which saves most of the routability rounds.
+global_placement -timing_driven -routability_driven -density $density -routability_target_rc_metric 1.08
 stage_done global_placement
 
 # SCAN CHAINS
@@ -72,9 +74,10 @@ detailed_placement -max_displacement $displacement
 stage_done detailed_placement
 
 # SETUP REPAIR
+# Repair aims 20 ps past zero because legalizing its new and resized cells cost 5 ps on the first full run.
 unset_dont_use $slvt_cells
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 stage_done repair_timing
 
 detailed_placement -max_displacement $displacement
