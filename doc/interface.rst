@@ -179,7 +179,8 @@ Bits     Field           Meaning
 ======== =============== ==================================================
 
 Bits of a way, context or stream entry that the tables above do not name are
-stored as zero and read as zero.
+stored as zero and read as zero. The select field is ignored for tables that
+have no select.
 
 Drain register (read only, index is the interface):
 
@@ -191,7 +192,7 @@ Bits     Field           Meaning
 [3]      blocked         requests of the interface are rejected and purged
 [4]      done            the last accepted transition has completed
 [5]      record_pending  a completion record waits for a queue entry
-[7:6]    target          target of the pending transition
+[7:6]    target          target of the pending or last accepted transition
 [17:8]   count           outstanding non-posted requests
 ======== =============== ==================================================
 
@@ -228,7 +229,8 @@ rejection     2        [59:56] reason, [55:48] lost, [47:28] stream_id,
 Unnamed bits are zero. A command response answers every transition command,
 accepted or refused, and every read that is refused. A read is refused when its
 table does not exist, its select or index is out of range, or it arrives during
-a clear. The interface field of a refused read's response is zero.
+a clear. The interface and target fields of a refused read's response are
+zero. A refused transition's response echoes its interface and target.
 
 A rejection record's ``lost`` field is the number of rejection-class records
 lost since the last one that was written, saturating at 255. The ``context``
@@ -481,6 +483,10 @@ after it enters reset on:
 - packets in the pipeline are lost, with their credits;
 - the SRAM contents are kept, the stash is emptied and every register returns
   to its reset value above.
+
+Whether a configuration write that is in the pipeline when the reset begins
+reaches its table is not defined, so the agent repeats such writes after the
+reset.
 
 A reset of the unit alone, while the link and the fabric go on, loses the
 packets and credits in flight, so the link's credit count must be restored
