@@ -21,8 +21,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # TARGET DENSITY
-# The target is the cell share of the row area plus ten points, which leaves room for the buffers and sizing of
-# timing repair without letting the placer spread cells into the macro channels' mouths.
+# The target is the cell share of the row area plus ten points, which leaves room for the buffers and resizing of
+# timing repair.
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
