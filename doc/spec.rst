@@ -227,16 +227,18 @@ Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The macros block M1 to M4, and M5 and M7 run north-south, so over the bands
-only M6 carries east-west signals. A 42 um band has 656 M6 tracks. Each long
-hop of the payload is split over the two bands, about 330 bits over each, with
-M4 in the channel for the rest.
+only M6 carries east-west signals. A band of two stacked 128x64 macros is
+43.2 um tall and has 675 M6 tracks. Each long hop of the payload is split over
+the two bands, about 330 bits over each, with M4 in the channel for the rest.
 
 The grid uses rails on M1 and M2, straps on M5 over logic and macros, and a
 mesh on M8 and M9 with the block pins on M9. M6 and M7 carry no straps. Every
-M5 to M8 via stack lands an M6 pad under its M8 strap, so the M8 pitch and
-width over the bands are chosen to keep at least 65% of M6 free. That leaves
-426 of 656 tracks per band, enough for the 330 payload bits with margin, where
-the earlier floor of 40% (262 tracks) was 68 tracks short.
+M5 to M8 via stack lands an M6 pad under its M8 strap, so at least 65% of M6
+must stay free over the bands. That leaves 439 of 675 tracks per band, enough
+for the 330 payload bits with margin, where the earlier floor of 40% (270
+tracks) was short. The M8 straps are 1.6 um wide at a 10.8 um pitch, and each
+M5 to M8 stack is limited to 8 cuts, which leaves 85.8% of M6 free (579
+tracks per band, run P3). Stacks of the full strap width left only 68%.
 
 Budgets at SS
 -------------
