@@ -378,7 +378,8 @@ An accepted drain transition, in cycle ``p+2``:
   12);
 - completes at the end of the first cycle ``t >= p+8`` in which the count is
   zero. From ``t+1`` the state is the target, blocked and pending are clear,
-  done and record_pending are set.
+  done and record_pending are set. With a free queue the completion record is
+  written at the end of ``t+1`` and is on ``status_data`` from ``t+2``.
 
 Because the first possible completion comes after the command's own slot has
 reached egress, every request that arrived before the command has passed

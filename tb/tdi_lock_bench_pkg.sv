@@ -79,6 +79,11 @@ package tdi_lock_bench_pkg;
     bit      measure_latency;
     int      latencies [int];
 
+    // RECORDS WATCHED ON THE STATUS PORT
+    word_t   watch_record [$];
+    word_t   watch_mask [$];
+    int      watch_seen [$];          // first cycle on status_data, -1 while not seen
+
     // PAIRS KNOWN TO THE BENCH
     logic [15:0] pair_rid [$];
     logic [19:0] pair_sid [$];
@@ -306,6 +311,36 @@ package tdi_lock_bench_pkg;
       end
     endfunction
 
+    // STATUS WATCH
+    function int watch(word_t record, word_t mask);
+      watch_record.push_back(record);
+      watch_mask.push_back(mask);
+      watch_seen.push_back(-1);
+      return watch_seen.size() - 1;
+    endfunction
+
+    function void note_watched();
+      if (pins.status_valid !== 1'b1)
+        return;
+      foreach (watch_seen[n])
+        if (watch_seen[n] < 0 && ((pins.status_data ^ watch_record[n]) & watch_mask[n]) === 64'd0)
+          watch_seen[n] = cycle;
+    endfunction
+
+    function void expect_seen(int item, int at, string note);
+      if (watch_seen[item] != at)
+        fail($sformatf("%s: record %h should be on the status port from cycle %0d, seen from %0d",
+                       note, watch_record[item], at, watch_seen[item]));
+      else
+        expectations_met++;
+    endfunction
+
+    function void forget_watches();
+      watch_record.delete();
+      watch_mask.delete();
+      watch_seen.delete();
+    endfunction
+
     // ONE CYCLE
     // Inputs are driven shortly after the falling edge, for the cycle that it is in, and outputs
     // are compared at the same point of the next cycle. Nothing changes in the time step of the
@@ -361,6 +396,7 @@ package tdi_lock_bench_pkg;
       next_cycle();
       compare_outputs();
       if (mode == MODE_FULL) begin
+        note_watched();
         credit_out_sum += pins.credit_out;
         fabric_observe();
         check_expectations();
@@ -653,11 +689,16 @@ package tdi_lock_bench_pkg;
       return {46'd0, 10'(count), target, record_pending, done, blocked, pending, state};
     endfunction
 
-    task expect_drain(int iface, logic [1:0] state, bit pending, bit blocked, bit done,
-                      bit record_pending, logic [1:0] target, int count, string note);
+    task read_drain(int iface, logic [1:0] state, bit pending, bit blocked, bit done,
+                    bit record_pending, logic [1:0] target, int count, string note);
       read_entry(TABLE_DRAIN, 4'd0, 8'(iface));
       expect_record(drain_value(state, pending, blocked, done, record_pending, target, count),
                     pending ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_FF3F, note);
+    endtask
+
+    task expect_drain(int iface, logic [1:0] state, bit pending, bit blocked, bit done,
+                      bit record_pending, logic [1:0] target, int count, string note);
+      read_drain(iface, state, pending, blocked, done, record_pending, target, count, note);
       idle(7);
     endtask
 
@@ -1114,6 +1155,12 @@ package tdi_lock_bench_pkg;
       int first;
       int start;
       int arrival;
+      int retired;
+      int unlocked;
+      int locked;
+      int error_record;
+      int error_response;
+      int stale;
 
       start_run(1'b1);
       clear_tables();
@@ -1365,6 +1412,88 @@ package tdi_lock_bench_pkg;
       idle(12);
       expect_drain(30, ERROR, 1'b0, 1'b0, 1'b1, 1'b0, UNLOCKED, 0, "error drain cancelled");
       settle();
+
+      // MODEL COUNTEREXAMPLE: COUNT WRITE FROM AN EARLIER ERROR
+      // The count write breaks the agent rule on purpose. Cycles are numbered from start, as in
+      // the protocol model, and the write at stage 8 zeroes the count with the request outstanding.
+      move_to(31, ERROR);
+      settle();
+      forget_watches();
+      start = cycle - 1;
+      transition(31, UNLOCKED);
+      expect_accepted(1'b1, "unlock from error in cycle 1");
+      unlocked = watch(completion_record(UNLOCKED, 7'd31), '1);
+      wait_until(start + 4);
+      request(pair[31], 40'h1000, 1'b1, 1'b0, 1'b0, 8'h00, 1'b0);
+      expect_forward(31, "request decided in cycle 10 under unlocked");
+      count_write(31, 0);
+      wait_until(start + 7);
+      read_drain(31, ERROR, 1'b0, 1'b0, 1'b1, 1'b1, UNLOCKED, 1, "cycle 13, error with the request counted");
+      read_drain(31, ERROR, 1'b0, 1'b0, 1'b1, 1'b0, UNLOCKED, 0, "cycle 14, count written to 0 over the request");
+      wait_until(start + 10);
+      transition(31, ERROR);
+      expect_accepted(1'b1, "error in cycle 10");
+      idle(12);
+      expect_seen(unlocked, start + 11, "unlock completed at the end of cycle 9");
+
+      // Later unlock completes at its first chance and the retire finds a zero count
+      idle(LATENCY);
+      start = cycle;
+      transition(31, UNLOCKED);
+      expect_accepted(1'b1, "unlock with the request still in the fabric");
+      unlocked = watch(completion_record(UNLOCKED, 7'd31), '1);
+      wait_until(start + 2);
+      read_drain(31, ERROR, 1'b1, 1'b1, 1'b0, 1'b0, UNLOCKED, 0, "unlock pending at p+8");
+      read_drain(31, UNLOCKED, 1'b0, 1'b0, 1'b1, 1'b1, UNLOCKED, 0, "unlock completed at the end of p+8");
+      idle(12);
+      expect_seen(unlocked, start + 10, "completion record of the early unlock");
+      retired = cycle;
+      retire_now(31);
+      stale = watch(rejection_record(REASON_RETIRE_ZERO, 0, 20'd0, 16'd0, 7'd31), 64'hFF00_FFFF_FFFF_FFFF);
+      idle(4);
+      expect_seen(stale, retired + 2, "retire of the counted request on a zero count");
+      expect_global(GLOBAL_RETIRE_ERRORS, 4, "retire of the counted request reported");
+
+      // MODEL COUNTEREXAMPLE: ERROR RECORD AHEAD OF ITS RESPONSE
+      settle();
+      forget_watches();
+      start = cycle + 3;
+      read_drain(32, ERROR, 1'b0, 1'b0, 1'b1, 1'b1, UNLOCKED, 0, "record_pending from p+3");
+      read_drain(32, ERROR, 1'b0, 1'b0, 1'b1, 1'b0, UNLOCKED, 0, "completion record written at the end of p+3");
+      wait_until(start);
+      transition(32, ERROR);
+      expect_accepted(1'b1, "unlocked to error");
+      error_record = watch(completion_record(ERROR, 7'd32), '1);
+      error_response = watch(command_record(OP_TRANSITION, 1'b1, ERROR, 7'd32), '1);
+      idle(12);
+      expect_seen(error_record, start + 4, "error record ahead of its response");
+      expect_seen(error_response, start + 9, "response written at the end of p+8");
+
+      // MODEL COUNTEREXAMPLE: CANCELLED DRAIN LEFT IN THE SHIFT REGISTER
+      // The unlock must wait for its own p+8, here p+12. The drain register cannot be read at
+      // p+10 because the unlock itself takes slot p+4.
+      settle();
+      forget_watches();
+      start = cycle;
+      transition(33, LOCKED);
+      expect_accepted(1'b1, "drain to locked in p");
+      locked = watch(completion_record(LOCKED, 7'd33), '1);
+      error_record = watch(completion_record(ERROR, 7'd33), '1);
+      unlocked = watch(completion_record(UNLOCKED, 7'd33), '1);
+      wait_until(start + 2);
+      transition(33, ERROR);
+      expect_accepted(1'b1, "error in p+2 cancels the drain");
+      read_drain(33, ERROR, 1'b1, 1'b1, 1'b0, 1'b0, UNLOCKED, 0, "unlock pending at p+9");
+      transition(33, UNLOCKED);
+      expect_accepted(1'b1, "unlock in p+4");
+      read_drain(33, ERROR, 1'b1, 1'b1, 1'b0, 1'b0, UNLOCKED, 0, "unlock pending at p+11");
+      read_drain(33, ERROR, 1'b1, 1'b1, 1'b0, 1'b0, UNLOCKED, 0, "unlock pending at p+12");
+      read_drain(33, UNLOCKED, 1'b0, 1'b0, 1'b1, 1'b1, UNLOCKED, 0, "unlock completed at the end of p+12");
+      idle(12);
+      expect_seen(error_record, start + 6, "error record written at the end of p+5");
+      expect_seen(unlocked, start + 15, "unlock record behind the response of p+5");
+      settle();
+      expect_seen(locked, -1, "cancelled drain sends no record");
     endtask
 
     // DRAIN SWEEP OVER EVERY INTERFACE
@@ -1998,6 +2127,10 @@ package tdi_lock_bench_pkg;
       int pairs [$];
       int stash_pair;
       int pair;
+      int start;
+      int retired;
+      int locked;
+      int stale;
 
       start_run(1'b0);
       clear_tables();
@@ -2066,6 +2199,42 @@ package tdi_lock_bench_pkg;
       repeat (40)
         plain_request(pairs[pick(0, pairs.size() - 1)], 1'b0);
       idle(100);
+      settle();
+
+      // MODEL COUNTEREXAMPLE: DRAIN AFTER A RESET OF THE UNIT ALONE
+      // The drain starts right after the reset on purpose, so interface 75 locks while the fabric
+      // still holds its request, and that request's retire is reported on a zero count.
+      write_context(75, 8'd75, 1'b0, 1'b1);
+      pair = new_pair(7'd75, -1);
+      write_pair(pair, 7'd75, 1'b1);
+      set_port(1'b1);
+      while (retire_queue.size() > 0)
+        tick();
+      fabric_retires = 1'b0;
+      idle(20);
+      plain_request(pair, 1'b1);
+      expect_forward(75, "request kept by the fabric");
+      idle(10);
+      expect_drain(75, UNLOCKED, 1'b0, 1'b0, 1'b0, 1'b0, UNLOCKED, 1, "one request in the fabric");
+      idle(4);
+      forget_watches();
+      reset_unit(0.3, 6, 1'b1);
+      start = cycle;
+      transition(75, LOCKED);
+      expect_accepted(1'b1, "drain on the count zeroed by the reset");
+      locked = watch(completion_record(LOCKED, 7'd75), '1);
+      wait_until(start + 2);
+      read_drain(75, UNLOCKED, 1'b1, 1'b1, 1'b0, 1'b0, LOCKED, 0, "draining at p+8");
+      read_drain(75, LOCKED, 1'b0, 1'b0, 1'b1, 1'b1, LOCKED, 0, "locked at the end of p+8");
+      idle(12);
+      expect_seen(locked, start + 10, "completion record for locked");
+      retired = cycle;
+      retire_now(75);
+      stale = watch(rejection_record(REASON_RETIRE_ZERO, 0, 20'd0, 16'd0, 7'd75), 64'hFF00_FFFF_FFFF_FFFF);
+      idle(4);
+      expect_seen(stale, retired + 2, "retire of the request from before the lock");
+      expect_drain(75, LOCKED, 1'b0, 1'b0, 1'b1, 1'b0, LOCKED, 0, "locked with a request from before the lock");
+      expect_global(GLOBAL_RETIRE_ERRORS, 1, "old request's retire on a zero count");
       settle();
     endtask
 

@@ -76,7 +76,11 @@ Known weaknesses:
   clock gate latch dropped packets; sign-off's own simulations use the kit
   cell's model;
 - the Python reference model does not model the late reset release (cycle
-  5); the testbench does.
+  5); the testbench does;
+- the bench drops directed expectations that are still waiting when a reset
+  of the unit begins, and does not check for leftover ones at the end of a
+  run, so a directed expectation can be lost without a message (the
+  cycle-by-cycle comparison of every output is not affected).
 
 ## Building
 
