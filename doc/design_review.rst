@@ -6,7 +6,7 @@ working concrete cases through it, and a second time later on. Each fault
 below came with a failing case, and all are fixed in the specification. The
 last column names the test or run that covers the case, or says that it has
 not been run yet. The bench runs are those of the sign-off bench check at
-commit 6599c46, all passing, on the RTL only. No netlist simulation has run.
+commit 5177fbd, all passing, on the RTL only. No netlist simulation has run.
 
 Faults found in the plan
 ------------------------

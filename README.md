@@ -23,10 +23,10 @@ only. No clock tree, routing, GDS or full `signoff run` exists yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 512 Gb/s | 512 Gb/s | bench workload, commit 6599c46 |
-| Latency, request in to request out | exactly 9 cycles | 9 cycles in every forwarded request | bench workload, commit 6599c46 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.5% branches | signoff coverage, commit 6599c46 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, commit 6599c46 |
+| Throughput | 512 Gb/s | 512 Gb/s | bench workload, commit 5177fbd |
+| Latency, request in to request out | exactly 9 cycles | 9 cycles in every forwarded request | bench workload, commit 5177fbd |
+| Bench coverage | 90% lines and branches | 100% lines, 98.5% branches | signoff coverage, commit 5177fbd |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, commit 5177fbd |
 | Clock | 1.0 GHz at SS, hold at FF | placed WNS +21.9 ps, TNS 0 at SS; -70.7 ps with global-route wires; hold not repaired (-2.3 ps at FF) | P3 placement, G2 global route (estimates) |
 | Cells | 92,000 ceiling, about 46,000 planned | 68,333 synthesized, 71,194 placed standard cells | P3 |
 | SLVT share | at most 35% | 0.67% of cells | P3 |
