@@ -69,7 +69,7 @@ Known weaknesses:
   from random register contents, before the reset has acted; sign-off's RTL
   runs start from zeros and pass, and netlists carry no assertions;
 - no netlist has been simulated yet (sign-off's gatesim check has not run);
-- CI takes about 45 minutes, over the 20 that it aims at, mostly global
+- CI takes about 40 minutes, over the 20 that it aims at, mostly global
   placement and the mutation check;
 - the bench drives its inputs a tenth of a period after the falling edge,
   because with inputs on the falling edge itself the simulator's view of the
