@@ -14,7 +14,7 @@ SIGNOFF := signoff run $(CONFIG) -j $(NUM_THREADS)
 run_openroad = @mkdir -p $(LOGS); echo "openroad $(2)"; \
   $(OPENROAD) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: synth floorplan pdn scan place groute picture early ci ci-flow bench model test-model signoff FORCE
+.PHONY: synth floorplan pdn scan place groute picture early ci ci-flow bench model test-model xcheck signoff FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -84,7 +84,7 @@ ci-flow: place
 	python3 flow/check_floorplan.py
 	$(SIGNOFF) --early $(FLOW)/5_place.odb --out build/signoff-early
 
-ci: test-model bench ci-flow
+ci: test-model xcheck bench ci-flow
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-bench
@@ -94,6 +94,9 @@ model:
 
 test-model:
 	python3 -m pytest tests
+
+xcheck:
+	bash tests/fourstate/run.sh
 
 signoff:
 	$(SIGNOFF) --out build/signoff

@@ -50,7 +50,10 @@ Closed:
 - the full-size RTL, and its testbench with 12 runs that pass in sign-off's
   bench, coverage and mutants checks;
 - constraints for both modes, and the flow through placement with scan flops
-  swapped and stitched into 8 chains.
+  swapped and stitched into 8 chains;
+- a four-state Icarus check on the RTL in which no control output is unknown
+  after reset (`make xcheck`), which also runs once without reset and must
+  fail there.
 
 Open:
 - the cell count is about 1.5 times the plan's estimate (run record "First
@@ -60,8 +63,8 @@ Open:
   of the first placement");
 - clock tree, hold repair, routing, GDS, the hand-off views and a full
   `signoff run`, and the own checks that go with them (scan shift
-  simulation, four-state reset check, port-register skew, latency on the
-  final netlist);
+  simulation, the four-state reset check on the final netlist, port-register
+  skew, latency on the final netlist);
 - RTL freeze, the frozen outline and the bus plan.
 
 Known weaknesses:
@@ -92,11 +95,12 @@ Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts in
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | model tests, sign-off function checks, the flow through placement, the floorplan check and `signoff run --early` |
+| `make ci` | model tests, the four-state reset check, sign-off function checks, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn scan place` | flow stages, each saving a checkpoint in build/flow |
 | `make model` | the Murphi models (outside CI) |
-| `make test-model` | the reference model's tests |
+| `make test-model` | the reference model's tests and the floorplan check's bad input |
+| `make xcheck` | the four-state reset check on the RTL |
 
 Each stage is redone when the content of its inputs changes, whatever their
 dates. `NUM_THREADS` (default 4) is pinned so that runs repeat.
