@@ -17,12 +17,12 @@ P3    80d4052   4d2f9c7   placement   +21.9      0         -2.3       -        -
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
-  (synthesis_and_slot_count.rst).
-- S3: synthesis after the drain count change (drain_count_update.rst).
+  ("First synthesis and the range slot count").
+- S3: synthesis after the drain count change ("Drain count update").
 - P1, P2, P3: placement before and after that change, and with the placer's
-  congestion target and repair margin (first_placement.rst). P1's scripts
+  congestion target and repair margin ("First placement at 1.0 GHz"). P1's scripts
   were not committed in the form that ran it.
-- G2: global routing of the P2 placement (global_route_check.rst).
+- G2: global routing of the P2 placement ("Global route check of the first placement").
 
 Areas are standard cells of the synthesized netlist, without the SRAMs and
 before scan. S1 to S3 dropped assertions with ``chformal`` where the
