@@ -60,19 +60,19 @@ Packet format
 The header is ``req_in_data[639:512]``, written ``h`` below, and the sideband
 is ``req_in_data[655:640]``, written ``s``.
 
-================ ======== ==========================================================
-Field            Bits     Meaning
-================ ======== ==========================================================
-kind             h[0]     0 request, 1 configuration
-non_posted       h[1]     request expects a completion (counted by the drain tracker)
-write            h[2]     request direction, 1 write, 0 read
-translated       h[3]     address is translated
-requester_id     h[31:16] 16-bit requester ID
-stream_id        h[51:32] 20-bit stream ID
+================ ========= ==========================================================
+Field            Bits      Meaning
+================ ========= ==========================================================
+kind             h[0]      0 request, 1 configuration
+non_posted       h[1]      request expects a completion (counted by the drain tracker)
+write            h[2]      request direction, 1 write, 0 read
+translated       h[3]      address is translated
+requester_id     h[31:16]  16-bit requester ID
+stream_id        h[51:32]  20-bit stream ID
 address          h[127:64] 64-bit address, page is address[51:12], that is h[115:76]
-enc_stream       s[7:0]   encryption stream the packet arrived on
-trusted          s[8]     trusted bit
-================ ======== ==========================================================
+enc_stream       s[7:0]    encryption stream the packet arrived on
+trusted          s[8]      trusted bit
+================ ========= ==========================================================
 
 Other header and sideband bits are carried but not interpreted. The data field
 is carried unchanged.
@@ -191,7 +191,7 @@ Bits     Field           Meaning
 [2]      pending         a transition is draining
 [3]      blocked         requests of the interface are rejected and purged
 [4]      done            the last accepted transition has completed
-[5]      record_pending  a completion record waits for a queue entry
+[5]      record_pending  a completion record waits for the grant
 [7:6]    target          target of the pending or last accepted transition
 [17:8]   count           outstanding non-posted requests
 ======== =============== ==================================================
@@ -378,8 +378,9 @@ An accepted drain transition, in cycle ``p+2``:
   12);
 - completes at the end of the first cycle ``t >= p+8`` in which the count is
   zero. From ``t+1`` the state is the target, blocked and pending are clear,
-  done and record_pending are set. With a free queue the completion record is
-  written at the end of ``t+1`` and is on ``status_data`` from ``t+2``.
+  done and record_pending are set. With the status queue's grant set in
+  ``t+1``, the completion record is chosen in ``t+1``, written at the end of
+  ``t+2`` and is on ``status_data`` from ``t+3``.
 
 Because the first possible completion comes after the command's own slot has
 reached egress, every request that arrived before the command has passed
@@ -392,11 +393,11 @@ would happen in the same cycle does not happen. A completion record that is
 still waiting is replaced by the error's. In error, requests are rejected at
 the decision (reason 7) and purged at egress (reason 12).
 
-The command response is written to the status queue in cycle ``p+8``, and
-says whether the command was accepted. The completion record carries the state
-reached. A transition to error writes its completion record as early as the
-end of ``p+3``, before its command response, so the agent must accept the two
-in either order.
+The command response is written to the status queue at the end of ``p+9``,
+and says whether the command was accepted. The completion record carries the
+state reached. The record of a transition to error is chosen in ``p+3`` at the
+earliest and written at the end of ``p+4``, before its command response, so
+the agent must accept the two in either order.
 
 The agent must keep two rules that the unit cannot check, because the
 protocol models show a count that is too low without them:
@@ -416,7 +417,8 @@ cycle ``r`` is applied in cycle ``r+1``. In every cycle each count becomes
 passes egress in that cycle. ``down`` is 1 when a retire of that interface is
 applied in that cycle and the count is not zero. A retire applied to a zero
 count is ignored, whatever egress does in the same cycle, adds one to
-``retire_errors`` and sends a record with reason 11. A count write, which
+``retire_errors`` and sends a record with reason 11, which is written into the
+status queue at the end of ``r+2``. A count write, which
 needs state error, takes effect at the end of the cycle in which the command is
 at stage 8, and overrides a retire of that interface applied in that cycle.
 
@@ -429,23 +431,34 @@ rejection-class records use at most the other 16. The agent keeps at most 16
 responses outstanding, so a response always finds an entry. If the agent
 breaks that rule, a response that finds the queue full is lost.
 
-In each cycle the queue takes at most two records:
+Every record is held in a register for one cycle before it is written into
+the queue. The queue takes at most two records at the end of a cycle, in this
+order:
 
-- first, the record of the packet at stage 8 (a response, or the rejection of
-  a dropped request), written at the end of that cycle;
-- second, one completion record, chosen by the lowest interface number among
-  those with record_pending set, or else one retire record.
+- first, the record of the packet at stage 8 (a response, or the rejection
+  record of a dropped or purged request). It is held at the end of ``p+8``,
+  written at the end of ``p+9`` and can be on ``status_data`` from ``p+10``.
+- second, one record that the drain tracker chooses in cycle ``s`` and that is
+  written at the end of ``s+1``. This is the completion record of the
+  lowest-numbered interface with record_pending set when the grant is set in
+  ``s``, or else the record of a retire applied in ``s`` to a zero count.
 
-A rejection-class record that finds 16 such records in the queue is lost and
-counted in ``lost`` and ``lost_records``. The second record of a cycle counts
-the first one among the 16. A retire record also needs the second place, and is
-lost and counted when a completion record takes it. A completion record waits in its
-interface's record_pending bit until an entry is free, so no completion is
-lost. A record written at the end of cycle ``t`` can be on ``status_data`` from
-cycle ``t+1``. An entry that the agent takes in cycle ``t`` is free for the
-records of cycle ``t+1``. A completion record written in the same cycle that a
-transition to error is accepted leaves record_pending set for the error's
-record.
+The grant is set in cycle ``s`` when at most 10 entries held completion and
+rejection-class records during cycle ``s-1``, counted before the writes at the
+end of ``s-1`` and with the record on ``status_data`` included. It is clear in
+reset and in the first cycle after reset. A chosen completion record clears
+record_pending of its interface at the end of ``s``, except that a transition
+to error of that interface accepted in ``s`` leaves it set for the error's
+record. A completion record chosen under the grant always finds an entry, and
+one that is not chosen waits in record_pending, so no completion is lost.
+
+A rejection-class record that finds 16 such records in the queue is lost. The
+second record of a cycle counts the first one among the 16. A retire record is
+also lost when a completion record is chosen in the same cycle. A lost record
+is counted in ``lost`` and ``lost_records`` at the end of the cycle in which it
+would have been written. A record written at the end of cycle ``t`` can be on
+``status_data`` from ``t+1``, and an entry that the agent takes in cycle ``t``
+is free for the records written at the end of ``t+1``.
 
 Credits
 -------
@@ -481,7 +494,8 @@ after it enters reset on:
 
 - ``req_out_valid`` and ``status_valid`` are low and ``credit_out`` is zero;
 - packets, credits and retires are ignored;
-- packets in the pipeline are lost, with their credits;
+- packets in the pipeline are lost, with their credits, and so are the
+  records in the status queue and those held for it;
 - the SRAM contents are kept, the stash is emptied and every register returns
   to its reset value above.
 
@@ -513,8 +527,9 @@ egress increment and retire, one counter,    both apply, unless the count is zer
 one cycle                                    retire is ignored and reported
 count write and retire, one cycle            the write wins, the retire is lost unreported
 ``credit_in`` and own returns, one cycle     added, sum above 255 carried
-response, completion and rejection records   stage-8 record first, then one completion or retire
-                                             record, responses always kept
+response, completion and rejection records   stage-8 record first, then one completion record
+                                             under the grant or else one retire record,
+                                             responses always kept
 clear and traffic                            packets in the next 255 slots rejected or refused
 reset in mid-traffic                         pipeline and credits lost, port closed, stale
                                              retires reported

@@ -202,16 +202,16 @@ interface.
 
 3. Error record ahead of its response (pipeline model). A transition to error
    arrives in cycle ``p`` and is accepted at ``p+2``. Its record_pending bit is
-   set from ``p+3``, and with the second place of the queue free the completion
-   record (state error) is written at the end of ``p+3``. The command response
-   is written at the end of ``p+8``, so the agent reads the completion record
+   set from ``p+3``, and with the grant set the completion record (state
+   error) is chosen in ``p+3`` and written at the end of ``p+4``. The command
+   response is written at the end of ``p+9``, so the agent reads the completion record
    five cycles before the response. Drain records cannot do this.
 
 4. Cancelled drain left in the shift register (pipeline model, tracker
    design). Interface 0 is unlocked with a count of zero and the queue is free.
    A transition to locked arrives in cycle ``p`` (accepted at ``p+2``), a
    transition to error in ``p+2`` (accepted at ``p+4``, cancelling the drain),
-   the error record is written at the end of ``p+5``, and a transition to
+   the error record is written at the end of ``p+6``, and a transition to
    unlocked arrives in ``p+4`` (accepted at ``p+6``). If the locked drain's
    entry stays in the shift register, it arms interface 0 at ``p+8`` and the
    unlock completes at the end of ``p+8``. The rule requires the end of

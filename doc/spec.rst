@@ -59,8 +59,8 @@ Stage Unit          Work                                                      Re
 5     merge         slot results, context and stream entries converge         central channel
 6     decide        rules with the live lock state and blocked flag           central channel
 7     carry         station toward the east zone                              east zone
-8     egress        purge and overflow check, count update, status record,    east zone
-                    own credit
+8     egress        purge and overflow check, count update, status record     east zone
+                    register, own credit
 9     output        ``req_out`` register                                      east edge
 ===== ============= ========================================================= ==============
 
@@ -139,9 +139,9 @@ error the agent can write the count, so an interface whose retire was lost can
 be recovered without a reset.
 
 The done bit tells that the last accepted transition has completed. A separate
-record-pending bit holds the completion record until a status queue entry is
-free, and new transitions other than to error are refused while it is set, so
-no completion is lost or reported for the wrong command.
+record-pending bit holds the completion record until the status queue grants
+it an entry, and new transitions other than to error are refused while it is
+set, so no completion is lost or reported for the wrong command.
 
 The protocol was model-checked before the drain tracker's RTL was written. The
 models and their findings are in the tdi_lock protocol models note.
@@ -155,6 +155,36 @@ which covers the round trip at one read per cycle. Completion and rejection
 records use the other 16. Rejection records are lost when those are full, and
 the next one carries the number lost. ``status_ready`` never stalls the
 pipeline.
+
+The records are formed in the east zone, by egress and the drain tracker,
+and the queue sits beside the west pins. At first the records were written in
+the cycle in which they were formed. Global routing then put every worst path
+at about -70 ps, from a drain count through the 128-way record selection and
+the queue's room logic to the write enables of the 32 entries (Global route
+check of the first placement). Every record is therefore held in a register
+in the east zone and written into the queue one cycle later:
+
+- the record of the packet at stage 8 is held at the end of ``p+8`` and
+  written at the end of ``p+9``;
+- the drain tracker chooses at most one completion or retire record in each
+  cycle ``s``, holds it at the end of ``s`` and has it written at the end of
+  ``s+1``.
+
+The queue's room decision reaches the east zone only through the grant, a
+register beside the queue that is loaded from the queue's shared count alone.
+The drain tracker chooses a completion record only while the grant is set, and
+clears its record-pending bit in the same cycle, so no handshake crosses the
+die within a cycle.
+
+The grant limit of 10 follows from the two cycles between the count that the
+grant sees and the write of the completion. The grant in cycle ``s`` comes
+from the shared count of cycle ``s-1``, taken before that cycle's writes. The
+writes at the end of ``s-1`` and of ``s`` can each add two shared records (a
+rejection and a completion or retire record), so the count is at most 14 in
+``s+1``, and the rejection of that cycle and the completion bring it to at
+most 16. With at most 16 responses outstanding the whole queue stays within
+its 32 entries. The queue asserts that a completion record always finds an
+entry.
 
 Credits pass from ``credit_in`` to ``credit_out`` in a fixed 3 cycles, through
 a pin register in the east zone, a sum register in the central channel and an
@@ -217,8 +247,9 @@ scan swap, so the core is 294.03 x 115.02 um and the die 298.35 x 119.34 um
 - Columns face in pairs across a pin channel of about 8 um, in orientations R0
   and MY only, with placement blockages in the channels. The macro pins are on
   M4.
-- The west zone holds ingress, configuration decode, status and credit out.
-  The east zone holds egress, the drain counters, credit in and retire.
+- The west zone holds ingress, configuration decode, the status queue with
+  its grant register, and credit out. The east zone holds egress, the drain
+  counters, the status record registers, credit in and retire.
 - Payload ranks 1 to 4 sit in the west zone, rank 5 in the central channel and
   ranks 6 to 9 in the east zone.
 - Pins are on the west and east edges only, on M4 and M6.

@@ -18,6 +18,7 @@ COUNT_MAX = 1023
 CARRY_MAX = 1023
 QUEUE_DEPTH = 32
 OTHER_ENTRIES = 16  # completion and rejection-class records
+GRANT_LIMIT = 10  # other entries in use that still admit a completion record
 SATURATE_16 = 0xFFFF
 SATURATE_8 = 0xFF
 
@@ -220,6 +221,8 @@ class TdiLock:
         self.pipe = [None] * (EGRESS + 1)
         self.req_out = None
         self.queue = deque()  # (is_response, record)
+        self.grant = False
+        self.held = (None, None, None)  # first place, completion, retire record
         self.credit_delay = deque([0, 0])
         self.credit_out = 0
         self.carry = 0
@@ -330,22 +333,25 @@ class TdiLock:
         ]
 
         # STATUS QUEUE
+        # The records of a cycle are held and written at the end of the next one. The grant of the
+        # next cycle is taken from the count before this cycle's writes.
+        grant = self.grant
+        self.grant = self.other_entries() <= GRANT_LIMIT
         taken = bool(self.queue) and inputs.status_ready
-        if response is not None and self.has_room(True):
-            self.queue.append((True, response))
-        if rejected:
-            self.push_rejection(rejected.reason, rejected.stream_id,
-                                rejected.requester_id, rejected.context)
-        if self.record_pending:
+        self.write_held()
+
+        first = None
+        if response is not None:
+            first = (True, response)
+        elif rejected:
+            first = (False, (rejected.reason, rejected.stream_id, rejected.requester_id, rejected.context))
+
+        completion = None
+        if grant and self.record_pending:
             interface = min(self.record_pending)
-            record = completion_record(self.state[interface], interface)
-            if self.has_room(False):
-                self.queue.append((False, record))
-                self.record_pending.discard(interface)
-            if retire_record is not None:
-                self.lose_record()
-        elif retire_record is not None:
-            self.push_rejection(RETIRE_ZERO, 0, 0, retire_record)
+            completion = completion_record(self.state[interface], interface)
+            self.record_pending.discard(interface)
+        self.held = (first, completion, retire_record)
         if taken:
             self.queue.popleft()
 
@@ -361,6 +367,7 @@ class TdiLock:
         for interface in completions:
             self.finish(interface, self.target[interface])
         for interface in errors:
+            self.target[interface] = ERROR
             self.finish(interface, ERROR)
         for interface, target in drains.items():
             self.draining[interface] = now
@@ -406,13 +413,32 @@ class TdiLock:
 
     # STATUS QUEUE
 
+    def write_held(self):
+        first, completion, retire_record = self.held
+        if first is not None:
+            is_response, record = first
+            if is_response and self.has_room(True):
+                self.queue.append(first)
+            elif not is_response:
+                self.push_rejection(*record)
+
+        # A completion chosen under the grant always finds an entry while the agent keeps its
+        # 16-response rule. A retire record passed over for it is lost.
+        if completion is not None:
+            if self.has_room(False):
+                self.queue.append((False, completion))
+            if retire_record is not None:
+                self.lose_record()
+        elif retire_record is not None:
+            self.push_rejection(RETIRE_ZERO, 0, 0, retire_record)
+
+    def other_entries(self):
+        return sum(1 for is_response, _ in self.queue if not is_response)
+
     def has_room(self, response):
         if len(self.queue) >= QUEUE_DEPTH:
             return False
-        if response:
-            return True
-        others = sum(1 for is_response, _ in self.queue if not is_response)
-        return others < OTHER_ENTRIES
+        return response or self.other_entries() < OTHER_ENTRIES
 
     def push_rejection(self, reason, stream_id, requester_id, context):
         if not self.has_room(False):

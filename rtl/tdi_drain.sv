@@ -25,14 +25,13 @@ module tdi_drain (
   output logic        cw_accept,
 
   input  logic [7:0]  retire,
-  output logic        retire_error,
-  output logic [6:0]  retire_error_interface,
   output logic [15:0] retire_errors,
 
-  output logic        rec_valid,
+  input  logic        grant,
+  output logic        rec_valid,               // completion chosen in the last cycle
+  output logic        rec_retire,              // retire record of the last cycle
   output logic [6:0]  rec_interface,
-  output logic [1:0]  rec_state,
-  input  logic        rec_take
+  output logic [1:0]  rec_state
 );
 
   localparam int INTERFACES = 128;
@@ -62,6 +61,7 @@ module tdi_drain (
 
   logic       retire_valid;
   logic [6:0] retire_interface;
+  logic       retire_error;
   logic       to_error;
 
   assign retire_valid = retire[7];
@@ -127,7 +127,7 @@ module tdi_drain (
     assign lowered[i] = retire_hit && !zero[i];
     assign retire_missed[i] = retire_hit && zero[i] && !written[i];
 
-    assign taken[i] = rec_take && first[i];
+    assign taken[i] = grant && first[i];
   end
 
   // LOWEST RECORD FIRST
@@ -179,16 +179,43 @@ module tdi_drain (
 
   // A count write overrides a retire of its interface in the same cycle, and that retire is not reported.
   assign retire_error = |retire_missed;
-  assign retire_error_interface = retire_interface;
   assign retire_errors = retire_error_count;
+
+  // SECOND PLACE
+
+  // A completion is chosen only under the queue's grant, which guarantees it an entry. A retire
+  // record passed over in the same cycle still goes to the queue as a flag, to be counted as lost.
+  logic       chosen;
+  logic [6:0] chosen_interface;
+  logic [1:0] chosen_state;
+
+  assign chosen = grant && node_valid[0];
 
   // A waiting record always carries the present lock state, since only an error can change the
   // state meanwhile and an error replaces the record.
-  assign rec_valid = node_valid[0];
-  assign rec_state = {|(first & state_high), |(first & state_low)};
+  assign chosen_state = {|(first & state_high), |(first & state_low)};
 
   for (genvar b = 0; b < 7; b++) begin : g_encode
-    assign rec_interface[b] = |(first & index_mask(b));
+    assign chosen_interface[b] = |(first & index_mask(b));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_valid <= 1'b0;
+      rec_retire <= 1'b0;
+    end else begin
+      rec_valid <= chosen;
+      rec_retire <= retire_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (chosen) begin
+      rec_interface <= chosen_interface;
+      rec_state <= chosen_state;
+    end else if (retire_error) begin
+      rec_interface <= retire_interface;
+    end
   end
 
   // LOCK STATE AND FLAGS

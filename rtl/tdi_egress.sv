@@ -1,4 +1,4 @@
-// Egress at stage 8: purge, own credit, status record and the request output rank.
+// Egress at stage 8: purge, own credit, status record register and the request output rank.
 module tdi_egress
   import tdi_pkg::*;
 (
@@ -16,12 +16,12 @@ module tdi_egress
   input  logic                    eg_purge,
   input  logic                    eg_overflow,
   input  logic [63:0]             response_record,
-  output logic                    a_valid,
-  output logic                    a_response,
-  output logic [63:0]             a_data,
   output logic                    own,
 
   // stage 9
+  output logic                    a_valid,
+  output logic                    a_response,
+  output logic [63:0]             a_data,
   output logic                    req_out_valid,
   output logic [PACKET_WIDTH+6:0] req_out_data
 );
@@ -60,9 +60,24 @@ module tdi_egress
       rejection.reason = REASON_PURGED;
   end
 
-  assign a_valid = valid_8 && (control_8.response || (control_8.request && !forward));
-  assign a_response = control_8.response;
-  assign a_data = control_8.response ? response_record : rejection;
+  logic record_valid;
+
+  assign record_valid = valid_8 && (control_8.response || (control_8.request && !forward));
+
+  // The record leaves from this register, so that the path across the die to the queue starts at a flop.
+  always_ff @(posedge clk) begin
+    if (rst)
+      a_valid <= 1'b0;
+    else
+      a_valid <= record_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      a_response <= control_8.response;
+      a_data <= control_8.response ? response_record : rejection;
+    end
+  end
 
   // OUTPUT RANK
   always_ff @(posedge clk) begin

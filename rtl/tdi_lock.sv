@@ -424,10 +424,10 @@ module tdi_lock
   logic        eg_non_posted;
   logic        eg_purge;
   logic        eg_overflow;
+  logic        own;
   logic        a_valid;
   logic        a_response;
   logic [63:0] a_data;
-  logic        own;
 
   tdi_egress egress (
     .clk,
@@ -442,10 +442,10 @@ module tdi_lock
     .eg_purge,
     .eg_overflow,
     .response_record,
+    .own,
     .a_valid,
     .a_response,
     .a_data,
-    .own,
     .req_out_valid,
     .req_out_data
   );
@@ -465,12 +465,11 @@ module tdi_lock
   end
 
   // DRAIN TRACKER
-  logic        retire_error;
-  logic [6:0]  retire_error_interface;
+  logic        grant;
   logic        rec_valid;
+  logic        rec_retire;
   logic [6:0]  rec_interface;
   logic [1:0]  rec_state;
-  logic        rec_take;
 
   tdi_drain drain (
     .clk,
@@ -493,13 +492,12 @@ module tdi_lock
     .cw_value,
     .cw_accept,
     .retire                 (retire_captured),
-    .retire_error,
-    .retire_error_interface,
     .retire_errors,
+    .grant,
     .rec_valid,
+    .rec_retire,
     .rec_interface,
-    .rec_state,
-    .rec_take
+    .rec_state
   );
 
   // STATUS QUEUE
@@ -519,7 +517,7 @@ module tdi_lock
     retire_record.marker = 1'b1;
     retire_record.kind = RECORD_REJECTION;
     retire_record.reason = REASON_RETIRE_ZERO;
-    retire_record.context_index = retire_error_interface;
+    retire_record.context_index = rec_interface;
   end
 
   tdi_status_queue status_queue (
@@ -530,10 +528,10 @@ module tdi_lock
     .a_data,
     .b_valid      (rec_valid),
     .b_data       (completion),
-    .b_take       (rec_take),
-    .c_valid      (retire_error),
+    .c_valid      (rec_retire),
     .c_data       (retire_record),
     .lost_records,
+    .grant,
     .status_valid,
     .status_ready,
     .status_data

@@ -7,10 +7,10 @@ module tdi_status_queue (
   input  logic [63:0] a_data,
   input  logic        b_valid,
   input  logic [63:0] b_data,
-  output logic        b_take,
   input  logic        c_valid,
   input  logic [63:0] c_data,
   output logic [15:0] lost_records,
+  output logic        grant,
   output logic        status_valid,
   input  logic        status_ready,
   output logic [63:0] status_data
@@ -18,6 +18,7 @@ module tdi_status_queue (
 
   localparam int DEPTH = 32;
   localparam int SHARED = 16;            // entries open to completion and rejection records
+  localparam int GRANT_LIMIT = 10;       // shared entries in use that still admit a completion
 
   // STATE
   logic [DEPTH-1:0][64:0] entry;         // [64] completion or rejection class
@@ -59,6 +60,7 @@ module tdi_status_queue (
 
   // SECOND PLACE
   logic        second_room;
+  logic        b_write;
   logic        c_write;
   logic        second_write;
   logic        second_lost;
@@ -76,9 +78,9 @@ module tdi_status_queue (
       second_room = room_one && shared_one;
   end
 
-  assign b_take = b_valid && second_room && !rst;
+  assign b_write = b_valid && second_room && !rst;
   assign c_write = c_valid && !b_valid && second_room && !rst;
-  assign second_write = b_take || c_write;
+  assign second_write = b_write || c_write;
   assign second_lost = c_valid && !c_write;
 
   always_comb begin
@@ -148,6 +150,16 @@ module tdi_status_queue (
       used <= used + {5'd0, lead_write} + {5'd0, follow_write} - {5'd0, pop};
       shared_used <= shared_used + {4'd0, first_shared} + {4'd0, second_write} - {4'd0, pop && head_shared};
     end
+  end
+
+  // GRANT
+  // A completion is chosen in the east zone one cycle before it arrives here, and the shared count
+  // can rise by 4 over the two cycles, so a grant at 10 or fewer leaves room for it beside a rejection.
+  always_ff @(posedge clk) begin
+    if (rst)
+      grant <= 1'b0;
+    else
+      grant <= shared_used <= 5'(GRANT_LIMIT);
   end
 
   // LOST COUNTS
@@ -232,5 +244,8 @@ module tdi_status_queue (
       status_data <= next_entry[63:0];
     end
   end
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (rst) !b_valid || b_write);
 
 endmodule

@@ -216,13 +216,14 @@ package tdi_lock_bench_pkg;
       expect_record({1'b1, 3'd0, 4'd0, accepted, 55'd0}, 64'hF080_0000_0000_0000, note);
     endfunction
 
+    // Records are written into the queue one cycle after egress, so they are judged a cycle later
     function void check_expectations();
       expectation_t item;
       int n;
       n = 0;
       while (n < expectations.size()) begin
         item = expectations[n];
-        if (item.arrival + LATENCY > model.now) begin
+        if (item.arrival + LATENCY + (item.kind == EXPECT_RECORD ? 1 : 0) > model.now) begin
           n++;
           continue;
         end
@@ -429,11 +430,11 @@ package tdi_lock_bench_pkg;
       ready_mode = READY_HIGH;
       idle(12);
       limit = 200;
-      while (model.queue.size() > 0 && limit > 0) begin
+      while (!model.status_quiet() && limit > 0) begin
         tick();
         limit--;
       end
-      if (model.queue.size() > 0)
+      if (!model.status_quiet())
         fail("status queue does not empty");
     endtask
 
@@ -1434,7 +1435,7 @@ package tdi_lock_bench_pkg;
       transition(31, ERROR);
       expect_accepted(1'b1, "error in cycle 10");
       idle(12);
-      expect_seen(unlocked, start + 11, "unlock completed at the end of cycle 9");
+      expect_seen(unlocked, start + 12, "unlock completed at the end of cycle 9");
 
       // Later unlock completes at its first chance and the retire finds a zero count
       idle(LATENCY);
@@ -1446,12 +1447,12 @@ package tdi_lock_bench_pkg;
       read_drain(31, ERROR, 1'b1, 1'b1, 1'b0, 1'b0, UNLOCKED, 0, "unlock pending at p+8");
       read_drain(31, UNLOCKED, 1'b0, 1'b0, 1'b1, 1'b1, UNLOCKED, 0, "unlock completed at the end of p+8");
       idle(12);
-      expect_seen(unlocked, start + 10, "completion record of the early unlock");
+      expect_seen(unlocked, start + 11, "completion record of the early unlock");
       retired = cycle;
       retire_now(31);
       stale = watch(rejection_record(REASON_RETIRE_ZERO, 0, 20'd0, 16'd0, 7'd31), 64'hFF00_FFFF_FFFF_FFFF);
       idle(4);
-      expect_seen(stale, retired + 2, "retire of the counted request on a zero count");
+      expect_seen(stale, retired + 3, "retire of the counted request on a zero count");
       expect_global(GLOBAL_RETIRE_ERRORS, 4, "retire of the counted request reported");
 
       // MODEL COUNTEREXAMPLE: ERROR RECORD AHEAD OF ITS RESPONSE
@@ -1459,15 +1460,15 @@ package tdi_lock_bench_pkg;
       forget_watches();
       start = cycle + 3;
       read_drain(32, ERROR, 1'b0, 1'b0, 1'b1, 1'b1, UNLOCKED, 0, "record_pending from p+3");
-      read_drain(32, ERROR, 1'b0, 1'b0, 1'b1, 1'b0, UNLOCKED, 0, "completion record written at the end of p+3");
+      read_drain(32, ERROR, 1'b0, 1'b0, 1'b1, 1'b0, UNLOCKED, 0, "completion record chosen in p+3");
       wait_until(start);
       transition(32, ERROR);
       expect_accepted(1'b1, "unlocked to error");
       error_record = watch(completion_record(ERROR, 7'd32), '1);
       error_response = watch(command_record(OP_TRANSITION, 1'b1, ERROR, 7'd32), '1);
       idle(12);
-      expect_seen(error_record, start + 4, "error record ahead of its response");
-      expect_seen(error_response, start + 9, "response written at the end of p+8");
+      expect_seen(error_record, start + 5, "error record ahead of its response");
+      expect_seen(error_response, start + 10, "response written at the end of p+9");
 
       // MODEL COUNTEREXAMPLE: CANCELLED DRAIN LEFT IN THE SHIFT REGISTER
       // The unlock must wait for its own p+8, here p+12. The drain register cannot be read at
@@ -1490,8 +1491,8 @@ package tdi_lock_bench_pkg;
       read_drain(33, ERROR, 1'b1, 1'b1, 1'b0, 1'b0, UNLOCKED, 0, "unlock pending at p+12");
       read_drain(33, UNLOCKED, 1'b0, 1'b0, 1'b1, 1'b1, UNLOCKED, 0, "unlock completed at the end of p+12");
       idle(12);
-      expect_seen(error_record, start + 6, "error record written at the end of p+5");
-      expect_seen(unlocked, start + 15, "unlock record behind the response of p+5");
+      expect_seen(error_record, start + 7, "error record written at the end of p+6");
+      expect_seen(unlocked, start + 16, "unlock record behind the response of p+5");
       settle();
       expect_seen(locked, -1, "cancelled drain sends no record");
     endtask
@@ -1593,6 +1594,9 @@ package tdi_lock_bench_pkg;
       idle(10);
       foreach (order[n])
         check_drain(order[n], UNLOCKED, 1'b1, 1'b0, LOCKED, held[order[n]], "lock waits for its retires");
+      // Let the last read reach stage 6 first, because a retire or transition sent right behind
+      // it would change what it reads
+      idle(LATENCY);
       order.shuffle();
       foreach (order[n])
         repeat (held[order[n]])
@@ -1616,6 +1620,7 @@ package tdi_lock_bench_pkg;
       idle(10);
       foreach (order[n])
         check_drain(order[n], LOCKED, 1'b0, 1'b1, UNLOCKED, 1, "count write refused in locked");
+      idle(LATENCY);
       order.shuffle();
       foreach (order[n]) begin
         make_room();
@@ -1625,6 +1630,7 @@ package tdi_lock_bench_pkg;
       idle(10);
       foreach (order[n])
         check_drain(order[n], LOCKED, 1'b1, 1'b0, RUN, 1, "run waits for its retire");
+      idle(LATENCY);
       order.shuffle();
       foreach (order[n])
         retire_now(order[n]);
@@ -1670,6 +1676,7 @@ package tdi_lock_bench_pkg;
         check_drain(order[n], ERROR, 1'b0, 1'b1, UNLOCKED, 2 + order[n] % 5, "count written in error");
         check_state_field(order[n], ERROR, "state field in error");
       end
+      idle(LATENCY);
       order.shuffle();
       foreach (order[n])
         retire_now(order[n]);
@@ -1702,6 +1709,7 @@ package tdi_lock_bench_pkg;
       idle(10);
       foreach (order[n])
         check_drain(order[n], UNLOCKED, 1'b0, 1'b1, UNLOCKED, 1, "retire on a zero count ignored");
+      idle(LATENCY);
       foreach (order[n])
         retire_now(order[n]);
       idle(3);
@@ -1726,6 +1734,7 @@ package tdi_lock_bench_pkg;
       idle(10);
       foreach (order[n])
         check_drain(order[n], UNLOCKED, 1'b0, 1'b1, UNLOCKED, COUNT_LIMIT, "dropped request leaves the count");
+      idle(LATENCY);
       order.shuffle();
       foreach (order[n]) begin
         make_room();
@@ -1802,6 +1811,13 @@ package tdi_lock_bench_pkg;
       int pair;
       int records_before;
       int start_cycle;
+      int locked;
+      int stage_record;
+      int retire_record;
+      int error_record;
+      int waiting [4];
+      int taken;
+      int freed;
 
       start_run(1'b0);
       clear_tables();
@@ -1861,27 +1877,131 @@ package tdi_lock_bench_pkg;
       settle();
 
       // RETIRE RECORD AGAINST A COMPLETION RECORD
+      // The retire passed over in p+9 is counted with the second place of p+9, after the stage 8
+      // record of p+9, so the miss right behind the command still carries no loss.
       idle(40);
+      miss_request();
+      idle(12);
+      forget_watches();
       records_before = model.records_lost;
       transition(41, LOCKED);
       start_cycle = last_sent;
       expect_accepted(1'b1, "lock with a zero count");
+      locked = watch(completion_record(LOCKED, 7'd41), '1);
+      miss_request();
+      expect_record(rejection_record(REASON_MISS, 0, 20'd0, 16'd0, 7'd0), 64'hFFFF_0000_0000_0000,
+                    "stage 8 record of p+9 written ahead of the lost retire");
       wait_until(start_cycle + 8);
       retire_now(120);
       idle(4);
       if (model.records_lost != records_before + 1)
         fail("retire record should lose the second place to the completion record");
+      expect_seen(locked, start_cycle + 12, "completion record chosen in p+9, behind the miss");
       miss_request();
       expect_record(rejection_record(REASON_MISS, 1, 20'd0, 16'd0, 7'd0), 64'hFFFF_0000_0000_0000,
                     "lost retire record counted in the next record");
       idle(12);
 
       // STAGE 8 RECORD AND RETIRE RECORD IN ONE CYCLE
+      forget_watches();
+      stage_record = watch(rejection_record(REASON_MISS, 0, 20'd0, 16'd0, 7'd0), 64'hFFFF_0000_0000_0000);
+      retire_record = watch(rejection_record(REASON_RETIRE_ZERO, 0, 20'd0, 16'd0, 7'd121), '1);
       miss_request();
       start_cycle = last_sent;
       wait_until(start_cycle + 7);
       retire_now(121);
       idle(12);
+      expect_seen(stage_record, start_cycle + 10, "stage 8 record written at the end of p+9");
+      expect_seen(retire_record, start_cycle + 11, "retire record written behind it");
+      settle();
+
+      // COMPLETIONS HELD BACK BY THE GRANT
+      // Eleven rejection records keep the grant clear, so four completions wait. One record taken
+      // in cycle T lets three of them in, chosen in T+2 to T+4, because the grant looks at the
+      // count of the cycle before, ahead of its writes. Three more taken let the last one in.
+      fabric_retires = 1'b0;
+      while (retire_queue.size() > 0)
+        tick();
+      settle();
+      forget_watches();
+      records_before = model.records_lost;
+      ready_mode = READY_LOW;
+      repeat (GRANT_LIMIT + 1)
+        miss_request();
+      idle(10);
+      for (int k = 0; k < 4; k++) begin
+        transition(46 + k, LOCKED);
+        expect_accepted(1'b1, "lock while the grant is clear");
+        waiting[k] = watch(completion_record(LOCKED, 7'(46 + k)), '1);
+      end
+      idle(40);
+      for (int k = 0; k < 4; k++)
+        read_drain(46 + k, LOCKED, 1'b0, 1'b0, 1'b1, 1'b1, LOCKED, 0, "completion held back by 11 shared entries");
+      taken = cycle + 2;
+      read_drain(48, LOCKED, 1'b0, 1'b0, 1'b1, 1'b1, LOCKED, 0, "third completion chosen in T+4");
+      read_drain(48, LOCKED, 1'b0, 1'b0, 1'b1, 1'b0, LOCKED, 0, "third completion no longer waiting in T+5");
+      ready_mode = READY_HIGH;
+      read_drain(49, LOCKED, 1'b0, 1'b0, 1'b1, 1'b1, LOCKED, 0, "fourth completion held back by 13 shared entries");
+      ready_mode = READY_LOW;
+      if (cycle != taken + 1)
+        fail("grant case lost its timing");
+      wait_until(taken + 30);
+      read_drain(47, LOCKED, 1'b0, 1'b0, 1'b1, 1'b0, LOCKED, 0, "second completion chosen");
+      read_drain(49, LOCKED, 1'b0, 1'b0, 1'b1, 1'b1, LOCKED, 0, "fourth completion still held back");
+      freed = cycle + 2;
+      read_drain(49, LOCKED, 1'b0, 1'b0, 1'b1, 1'b1, LOCKED, 0, "fourth completion chosen in F+4");
+      read_drain(49, LOCKED, 1'b0, 1'b0, 1'b1, 1'b0, LOCKED, 0, "fourth completion no longer waiting in F+5");
+      ready_mode = READY_HIGH;
+      idle(3);
+      ready_mode = READY_LOW;
+      idle(20);
+      if (model.records_lost != records_before)
+        fail("record lost while completions were held back");
+      ready_mode = READY_HIGH;
+      idle(40);
+      for (int k = 0; k < 4; k++) begin
+        if (watch_seen[waiting[k]] < 0)
+          fail($sformatf("completion record of interface %0d never sent", 46 + k));
+        if (completions_seen[46 + k] != 1 || completion_state[46 + k] != LOCKED)
+          fail($sformatf("interface %0d should report locked once, %0d records", 46 + k, completions_seen[46 + k]));
+      end
+      settle();
+
+      // GRANT AT ITS LIMIT
+      // Ten shared entries are in use in the cycle before the error record is chosen. Two rejection
+      // records are written in that cycle, two in the next and one ahead of the error record in
+      // the cycle after, so the error record takes the sixteenth entry and nothing is lost.
+      forget_watches();
+      records_before = model.records_lost;
+      ready_mode = READY_LOW;
+      start_cycle = cycle;
+      repeat (13)
+        miss_request();
+      wait_until(start_cycle + 14);
+      read_drain(50, ERROR, 1'b0, 1'b0, 1'b1, 1'b1, UNLOCKED, 0, "error record waits in p+3");
+      read_drain(50, ERROR, 1'b0, 1'b0, 1'b1, 1'b0, UNLOCKED, 0, "error record chosen in p+3");
+      wait_until(start_cycle + 17);
+      next_retire = {1'b1, 7'd122};
+      transition(50, ERROR);
+      expect_accepted(1'b1, "error with ten shared entries in use");
+      error_record = watch(completion_record(ERROR, 7'd50), '1);
+      retire_now(123);
+      idle(18);
+      if (model.records_lost != records_before)
+        fail("record lost with the grant at its limit");
+      retire_now(124);
+      idle(4);
+      if (model.records_lost != records_before + 1)
+        fail("retire record should find all 16 shared entries in use");
+      start_cycle = cycle;
+      ready_mode = READY_HIGH;
+      idle(24);
+      expect_seen(error_record, start_cycle + 15, "error record in the sixteenth shared entry");
+      if (completions_seen[50] != 1 || completion_state[50] != ERROR)
+        fail($sformatf("interface 50 should report error once, %0d records", completions_seen[50]));
+      miss_request();
+      expect_record(rejection_record(REASON_MISS, 1, 20'd0, 16'd0, 7'd0), 64'hFFFF_0000_0000_0000,
+                    "retire record lost on a full queue counted");
       settle();
       expect_global(GLOBAL_RETIRE_ERRORS, model.retire_errors, "retires on a zero count");
     endtask
@@ -2227,12 +2347,12 @@ package tdi_lock_bench_pkg;
       read_drain(75, UNLOCKED, 1'b1, 1'b1, 1'b0, 1'b0, LOCKED, 0, "draining at p+8");
       read_drain(75, LOCKED, 1'b0, 1'b0, 1'b1, 1'b1, LOCKED, 0, "locked at the end of p+8");
       idle(12);
-      expect_seen(locked, start + 10, "completion record for locked");
+      expect_seen(locked, start + 11, "completion record for locked");
       retired = cycle;
       retire_now(75);
       stale = watch(rejection_record(REASON_RETIRE_ZERO, 0, 20'd0, 16'd0, 7'd75), 64'hFF00_FFFF_FFFF_FFFF);
       idle(4);
-      expect_seen(stale, retired + 2, "retire of the request from before the lock");
+      expect_seen(stale, retired + 3, "retire of the request from before the lock");
       expect_drain(75, LOCKED, 1'b0, 1'b0, 1'b1, 1'b0, LOCKED, 0, "locked with a request from before the lock");
       expect_global(GLOBAL_RETIRE_ERRORS, 1, "old request's retire on a zero count");
       settle();

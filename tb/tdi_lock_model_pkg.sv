@@ -7,6 +7,7 @@ package tdi_lock_model_pkg;
   localparam int STASH_DEPTH    = 48;
   localparam int QUEUE_DEPTH    = 32;
   localparam int SHARED_ENTRIES = 16;
+  localparam int GRANT_LIMIT    = 10;
   localparam int COUNT_LIMIT    = 1023;
   localparam int CARRY_LIMIT    = 1023;
   localparam int CLEAR_SLOTS    = 256;
@@ -62,6 +63,11 @@ package tdi_lock_model_pkg;
 
   localparam int OUTCOME_FORWARD = 0;
   localparam int OUTCOME_CONFIG  = -1;
+
+  // SECOND PLACE
+  localparam int SECOND_NONE       = 0;
+  localparam int SECOND_COMPLETION = 1;
+  localparam int SECOND_RETIRE     = 2;
 
   // RECORD KINDS
   localparam logic [2:0] RECORD_COMMAND    = 3'd0;
@@ -325,6 +331,12 @@ package tdi_lock_model_pkg;
     // STATUS QUEUE
     record_t queue [$];
     int      queued_records;               // completion and rejection-class records in the queue
+    bit      grant;                        // a completion record may take the second place
+    bit      held_first_valid;
+    record_t held_first;                   // stage 8 record, written in the next cycle
+    int      held_second;
+    record_t held_second_record;
+    bit      held_retire_lost;             // retire record passed over for a completion
 
     // CREDITS
     int credit_sums [2];             // credit_in plus own credit of the last two cycles
@@ -401,6 +413,12 @@ package tdi_lock_model_pkg;
       retire_iface = '0;
       queue.delete();
       queued_records = 0;
+      grant = 1'b0;
+      held_first_valid = 1'b0;
+      held_first = empty_record();
+      held_second = SECOND_NONE;
+      held_second_record = empty_record();
+      held_retire_lost = 1'b0;
       for (int k = 0; k < 2; k++)
         credit_sums[k] = 0;
       carry = 0;
@@ -419,6 +437,10 @@ package tdi_lock_model_pkg;
 
     function record_t head();
       return queue[0];
+    endfunction
+
+    function bit status_quiet();
+      return queue.size() == 0 && !held_first_valid && held_second == SECOND_NONE && !held_retire_lost;
     endfunction
 
     function void count_refused();
@@ -740,7 +762,10 @@ package tdi_lock_model_pkg;
       int down_iface;
       int retire_zero_iface;
       int completed [$];
-      int written_iface;
+      int chosen_iface;
+      int shared_before;
+      int second_kind;
+      bit retire_lost;
       bit own;
       bit first_valid;
       record_t first;
@@ -759,7 +784,9 @@ package tdi_lock_model_pkg;
       up_iface = -1;
       down_iface = -1;
       retire_zero_iface = -1;
-      written_iface = -1;
+      chosen_iface = -1;
+      second_kind = SECOND_NONE;
+      retire_lost = 1'b0;
       own = 1'b0;
       first_valid = 1'b0;
       first = empty_record();
@@ -855,36 +882,43 @@ package tdi_lock_model_pkg;
         if (pending[i] && now >= pending_since[i] + 8 && count[i] == 0 && i != error_iface)
           completed.push_back(i);
 
-      // STATUS QUEUE, STAGE 8 RECORD FIRST
-      if (first_valid) begin
-        if (first.response) begin
+      // STATUS QUEUE, RECORDS HELD FROM THE CYCLE BEFORE
+      shared_before = queued_records;
+      if (held_first_valid) begin
+        if (held_first.response) begin
           if (queue.size() < QUEUE_DEPTH)
-            queue.push_back(first);
+            queue.push_back(held_first);
           else
             problem("response lost, the bench broke the limit of 16 outstanding");
         end else
-          offer_rejection(first);
-        outcome_record[first.origin] = first;
+          offer_rejection(held_first);
+        outcome_record[held_first.origin] = held_first;
       end
-
-      // SECOND RECORD
-      for (int i = 0; i < INTERFACES; i++)
-        if (record_pending[i]) begin
-          written_iface = i;
-          break;
-        end
-      if (written_iface >= 0) begin
+      if (held_second == SECOND_COMPLETION) begin
         if (queued_records < SHARED_ENTRIES) begin
-          second.data = completion_record(state[written_iface], written_iface);
-          queue.push_back(second);
+          queue.push_back(held_second_record);
           queued_records++;
         end else
-          written_iface = -1;
-        if (retire_zero_iface >= 0)
-          lose_record();
+          problem("completion record chosen under the grant finds no entry");
+      end else if (held_second == SECOND_RETIRE)
+        offer_rejection(held_second_record);
+      if (held_retire_lost)
+        lose_record();
+
+      // SECOND PLACE CHOICE
+      if (grant)
+        for (int i = 0; i < INTERFACES; i++)
+          if (record_pending[i]) begin
+            chosen_iface = i;
+            break;
+          end
+      if (chosen_iface >= 0) begin
+        second_kind = SECOND_COMPLETION;
+        second.data = completion_record(state[chosen_iface], chosen_iface);
+        retire_lost = retire_zero_iface >= 0;
       end else if (retire_zero_iface >= 0) begin
+        second_kind = SECOND_RETIRE;
         second.data = rejection_record(REASON_RETIRE_ZERO, 0, 20'd0, 16'd0, retire_zero_iface);
-        offer_rejection(second);
       end
 
       if (pop) begin
@@ -892,6 +926,16 @@ package tdi_lock_model_pkg;
           queued_records--;
         void'(queue.pop_front());
       end
+
+      // RECORD REGISTERS AND GRANT
+      // The grant takes the shared count ahead of this cycle's writes, so a completion chosen
+      // in the next cycle still finds an entry after up to four more records.
+      held_first_valid = first_valid;
+      held_first = first;
+      held_second = second_kind;
+      held_second_record = second;
+      held_retire_lost = retire_lost;
+      grant = shared_before <= GRANT_LIMIT;
 
       // COUNTS
       if (write_iface >= 0) begin
@@ -905,8 +949,8 @@ package tdi_lock_model_pkg;
         count[down_iface]--;
 
       // LOCK STATE
-      if (written_iface >= 0) begin
-        record_pending[written_iface] = 1'b0;
+      if (chosen_iface >= 0) begin
+        record_pending[chosen_iface] = 1'b0;
         completions++;
       end
       if (drain_iface >= 0) begin

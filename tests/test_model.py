@@ -143,10 +143,10 @@ def test_miss_is_rejected_with_record_and_credit():
 
     assert bench.forwarded() == {}
     outputs = bench.outputs
-    assert not outputs[arrival + 8].status_valid
-    assert outputs[arrival + 9].status_valid
-    assert outputs[arrival + 9].status_data == 0xA300_5678_A123_4000
-    assert bench.records() == [(arrival + 9, rejection(3))]
+    assert not outputs[arrival + 9].status_valid
+    assert outputs[arrival + 10].status_valid
+    assert outputs[arrival + 10].status_data == 0xA300_5678_A123_4000
+    assert bench.records() == [(arrival + 10, rejection(3))]
     assert bench.credit_out() == {11: 1, arrival + 11: 1}
 
 
@@ -156,7 +156,7 @@ def test_port_closed_after_reset_rejects_with_found_context():
     arrival = bench.send(request(REQUESTER, STREAM))
     bench.run(arrival + 12)
 
-    assert bench.records() == [(arrival + 9, rejection(1, CONTEXT))]
+    assert bench.records() == [(arrival + 10, rejection(1, CONTEXT))]
     assert bench.credit_out()[arrival + 11] == 1
 
 
@@ -170,7 +170,7 @@ def test_write_then_request_in_next_cycle_sees_new_entry():
     late = bench.send(request(REQUESTER, STREAM))
     bench.run(late + 12)
 
-    assert bench.records() == [(early + 9, rejection(3))]
+    assert bench.records() == [(early + 10, rejection(3))]
     assert list(bench.forwarded()) == [late + 9]
 
 
@@ -191,7 +191,7 @@ def test_agreeing_hits_pass_and_disagreeing_hits_are_rejected():
     bench.run(disabled + 12)
 
     assert list(bench.forwarded()) == [moved + 9]
-    assert bench.records() == [(disagreeing + 9, rejection(4)), (disabled + 9, rejection(5, 9))]
+    assert bench.records() == [(disagreeing + 10, rejection(4)), (disabled + 10, rejection(5, 9))]
 
 
 def test_translated_request_needs_run_state_and_keyed_bound_stream():
@@ -210,7 +210,7 @@ def test_translated_request_needs_run_state_and_keyed_bound_stream():
     bench.run(not_keyed + 12)
 
     rejected = [(cycle, record["reason"]) for cycle, record in bench.records() if record["kind"] == "rejection"]
-    assert rejected == [(unlocked + 9, 8), (wrong_stream + 9, 8), (not_keyed + 9, 8)]
+    assert rejected == [(unlocked + 10, 8), (wrong_stream + 10, 8), (not_keyed + 10, 8)]
     assert list(bench.forwarded()) == [passing + 9]
 
 
@@ -242,7 +242,7 @@ def test_range_boundaries():
     unbound = bench.send(request(REQUESTER, STREAM, page_address(0x1000), enc_stream=4, trusted=True))
     bench.run(unbound + 12)
 
-    rejected = {cycle - 9 for cycle, record in bench.records()
+    rejected = {cycle - 10 for cycle, record in bench.records()
                 if record["kind"] == "rejection" and record["reason"] == 9}
     assert rejected == {arrival for arrival, passes in arrivals.items() if not passes} | {trusted_write, unbound}
     assert set(bench.forwarded()) == {arrival + 9 for arrival, passes in arrivals.items() if passes} | {trusted_read + 9}
@@ -275,7 +275,7 @@ def test_overflow_at_count_1023():
     assert first + 9 in bench.forwarded() and posted + 9 in bench.forwarded()
     assert [record for _, record in bench.records()] == [
         rejection(10, CONTEXT), response(drain(UNLOCKED, count=1023))]
-    assert extra + 9 == bench.records()[0][0]
+    assert extra + 10 == bench.records()[0][0]
 
 
 # LOCK STATE AND DRAIN
@@ -293,12 +293,12 @@ def test_transition_with_zero_count_completes_at_p_plus_8():
 
     assert before + 6 == start + 8 and after + 6 == start + 9
     assert bench.records() == [
-        (start + 9, answer(TRANSITION, True, LOCKED, CONTEXT)),
-        (start + 10, response(drain(UNLOCKED, pending=1, target=LOCKED))),
-        (start + 11, completion(LOCKED)),
-        (start + 12, response(drain(UNLOCKED, pending=1, target=LOCKED))),
-        (start + 13, response(drain(LOCKED, done=1, record_pending=1, target=LOCKED))),
-        (state + 10, response(context_entry() | LOCKED)),
+        (start + 10, answer(TRANSITION, True, LOCKED, CONTEXT)),
+        (start + 11, response(drain(UNLOCKED, pending=1, target=LOCKED))),
+        (start + 12, completion(LOCKED)),
+        (start + 13, response(drain(UNLOCKED, pending=1, target=LOCKED))),
+        (start + 14, response(drain(LOCKED, done=1, record_pending=1, target=LOCKED))),
+        (state + 11, response(context_entry() | LOCKED)),
     ]
 
 
@@ -313,7 +313,7 @@ def test_in_flight_requests_are_purged_and_new_ones_rejected():
     bench.run(start + 20)
 
     assert list(bench.forwarded()) == [start - 6 + 9, start + 3 + 9]
-    rejected = {cycle - 9 - start: record["reason"] for cycle, record in bench.records()
+    rejected = {cycle - 10 - start: record["reason"] for cycle, record in bench.records()
                 if record["kind"] == "rejection"}
     assert rejected == {-5: 12, -4: 12, -3: 6}
 
@@ -333,7 +333,7 @@ def test_request_just_after_completion_sees_new_state():
     bench.run(start + 20)
 
     assert list(bench.forwarded()) == [start - 1, start + 13]
-    rejected = [(cycle - 9 - start, record["reason"]) for cycle, record in bench.records()
+    rejected = [(cycle - 10 - start, record["reason"]) for cycle, record in bench.records()
                 if record["kind"] == "rejection"]
     assert rejected == [(2, 6), (3, 9)]
 
@@ -351,9 +351,9 @@ def test_completion_waits_for_retire():
 
     assert list(bench.forwarded()) == [counted + 9]
     assert bench.records() == [
-        (start + 9, answer(TRANSITION, True, LOCKED, CONTEXT)),
-        (retire + 3, response(drain(UNLOCKED, pending=1, target=LOCKED, count=1))),
-        (retire + 4, completion(LOCKED)),
+        (start + 10, answer(TRANSITION, True, LOCKED, CONTEXT)),
+        (retire + 4, response(drain(UNLOCKED, pending=1, target=LOCKED, count=1))),
+        (retire + 5, completion(LOCKED)),
     ]
 
 
@@ -367,11 +367,11 @@ def test_back_to_back_transitions_second_refused_unless_error():
     bench.run(first + 20)
 
     assert bench.records() == [
-        (first + 6, completion(ERROR)),
-        (first + 9, answer(TRANSITION, True, LOCKED, CONTEXT)),
-        (first + 10, answer(TRANSITION, False, RUN, CONTEXT)),
-        (first + 11, answer(TRANSITION, True, ERROR, CONTEXT)),
-        (first + 12, answer(TRANSITION, False, ERROR, CONTEXT)),
+        (first + 7, completion(ERROR)),
+        (first + 10, answer(TRANSITION, True, LOCKED, CONTEXT)),
+        (first + 11, answer(TRANSITION, False, RUN, CONTEXT)),
+        (first + 12, answer(TRANSITION, True, ERROR, CONTEXT)),
+        (first + 13, answer(TRANSITION, False, ERROR, CONTEXT)),
     ]
 
 
@@ -383,9 +383,9 @@ def test_error_wins_over_completion_in_same_cycle():
     bench.run(start + 25)
 
     assert bench.records() == [
-        (start + 9, answer(TRANSITION, True, LOCKED, CONTEXT)),
-        (start + 10, completion(ERROR)),
-        (start + 15, answer(TRANSITION, True, ERROR, CONTEXT)),
+        (start + 10, answer(TRANSITION, True, LOCKED, CONTEXT)),
+        (start + 11, completion(ERROR)),
+        (start + 16, answer(TRANSITION, True, ERROR, CONTEXT)),
     ]
 
 
@@ -413,14 +413,14 @@ def test_lost_retire_recovered_through_error_and_count_write():
         completion(ERROR),
         answer(TRANSITION, True, ERROR, CONTEXT),
         rejection(7, CONTEXT),
-        response(drain(ERROR, done=1, target=LOCKED, count=2)),
+        response(drain(ERROR, done=1, target=ERROR, count=2)),
         answer(TRANSITION, True, UNLOCKED, CONTEXT),
         completion(UNLOCKED),
         response(1),
     ]
-    assert refused_move + 9 == bench.records()[1][0]
-    assert error + 4 == bench.records()[2][0] and in_error + 9 == bench.records()[4][0]
-    assert recover + 10 == bench.records()[7][0]
+    assert refused_move + 10 == bench.records()[1][0]
+    assert error + 5 == bench.records()[2][0] and in_error + 10 == bench.records()[4][0]
+    assert recover + 11 == bench.records()[7][0]
 
 
 # COUNTS AND RETIRES
@@ -439,11 +439,11 @@ def test_retire_on_zero_count_is_reported():
     bench.run(counted + 45)
 
     assert bench.records() == [
-        (12, rejection(11, 9, requester=0, stream=0)),
-        (counted + 9, rejection(11, CONTEXT, requester=0, stream=0)),
-        (counted + 19, response(drain(UNLOCKED, count=1))),
-        (counted + 39, response(drain(UNLOCKED, count=0))),
-        (counted + 40, response(2)),
+        (13, rejection(11, 9, requester=0, stream=0)),
+        (counted + 10, rejection(11, CONTEXT, requester=0, stream=0)),
+        (counted + 20, response(drain(UNLOCKED, count=1))),
+        (counted + 40, response(drain(UNLOCKED, count=0))),
+        (counted + 41, response(2)),
     ]
 
 
@@ -462,10 +462,10 @@ def test_status_backpressure_keeps_responses():
     bench.run(late + 12)
 
     records = bench.records()
-    assert [cycle for cycle, _ in records] == list(range(60, 92)) + [late + 9]
+    assert [cycle for cycle, _ in records] == list(range(60, 92)) + [late + 10]
     assert [record for _, record in records] == (
         [rejection(3, requester=requester) for requester in range(1, 17)]
-        + [response(4)] * 16
+        + [response(3)] + [response(4)] * 15
         + [rejection(3, requester=100, lost=4)]
     )
 
@@ -481,12 +481,69 @@ def test_completion_takes_second_place_from_retire_record():
     bench.run(miss + 15)
 
     assert bench.records() == [
-        (start + 9, answer(TRANSITION, True, LOCKED, CONTEXT)),
-        (start + 10, completion(LOCKED)),
-        (miss + 9, rejection(3, lost=1)),
-        (miss + 10, response(1)),
+        (start + 10, answer(TRANSITION, True, LOCKED, CONTEXT)),
+        (start + 11, completion(LOCKED)),
+        (miss + 10, rejection(3, lost=1)),
         (miss + 11, response(1)),
+        (miss + 12, response(1)),
     ]
+
+
+def test_completion_waits_for_grant_while_queue_holds_more_than_10_records():
+    bench = Bench()
+    open_port(bench)
+    for requester in range(1, 13):
+        bench.send(request(requester, STREAM))
+    start = bench.send(transition(CONTEXT, LOCKED))
+    bench.retire(25, 9)
+    bench.send(read(DRAIN_TABLE, CONTEXT), 28)
+    chosen = bench.send(read(DRAIN_TABLE, CONTEXT), 38)
+    bench.send(read(DRAIN_TABLE, CONTEXT), 39)
+    bench.stalled = set(range(40))
+    bench.run(60)
+
+    assert start + 8 == 21 and chosen + 6 == 44
+    assert bench.records() == (
+        [(39 + requester, rejection(3, requester=requester)) for requester in range(1, 13)]
+        + [
+            (52, answer(TRANSITION, True, LOCKED, CONTEXT)),
+            (53, rejection(11, 9, requester=0, stream=0)),
+            (54, response(drain(LOCKED, done=1, record_pending=1, target=LOCKED))),
+            (55, completion(LOCKED)),
+            (56, response(drain(LOCKED, done=1, record_pending=1, target=LOCKED))),
+            (57, response(drain(LOCKED, done=1, target=LOCKED))),
+        ]
+    )
+
+
+def test_completion_under_grant_finds_an_entry_with_16_records_queued():
+    bench = Bench()
+    open_port(bench)
+    for requester in range(20, 34):
+        bench.send(request(requester, STREAM), requester)
+    for cycle in (37, 38, 39):
+        bench.retire(cycle, 9)
+    bench.send(transition(CONTEXT, ERROR), 37)
+    late = bench.send(request(60, STREAM), 60)
+    bench.send(read(GLOBAL_TABLE, LOST_RECORDS_REGISTER), 61)
+    bench.stalled = set(range(50))
+    bench.run(75)
+
+    retire_record = rejection(11, 9, requester=0, stream=0)
+    assert bench.records() == (
+        [(30 + requester, rejection(3, requester=requester)) for requester in range(20, 30)]
+        + [
+            (60, rejection(3, requester=30)),
+            (61, retire_record),
+            (62, rejection(3, requester=31)),
+            (63, retire_record),
+            (64, rejection(3, requester=32)),
+            (65, completion(ERROR)),
+            (66, answer(TRANSITION, True, ERROR, CONTEXT)),
+            (late + 10, rejection(3, requester=60, lost=2)),
+            (late + 11, response(2)),
+        ]
+    )
 
 
 # CREDITS
@@ -528,15 +585,15 @@ def test_clear_rejects_next_255_slots_and_empties_tables():
     bench.run(start + 280)
 
     assert bench.records() == [
-        (start + 10, rejection(2)),
-        (start + 109, answer(READ, False)),
-        (start + 115, answer(TRANSITION, False, LOCKED, CONTEXT)),
-        (start + 264, rejection(2)),
-        (start + 265, rejection(3)),
-        (start + 266, rejection(3, requester=7, stream=7)),
-        (start + 267, response(UNLOCKED)),
-        (start + 268, response(0)),
-        (start + 269, response(4)),
+        (start + 11, rejection(2)),
+        (start + 110, answer(READ, False)),
+        (start + 116, answer(TRANSITION, False, LOCKED, CONTEXT)),
+        (start + 265, rejection(2)),
+        (start + 266, rejection(3)),
+        (start + 267, rejection(3, requester=7, stream=7)),
+        (start + 268, response(UNLOCKED)),
+        (start + 269, response(0)),
+        (start + 270, response(4)),
     ]
 
 
@@ -583,9 +640,9 @@ def test_reset_exit_and_reset_in_mid_traffic():
     assert all(not out.status_valid and not out.credit_out and not out.req_out_valid
                for out in bench.outputs[13:rise + 5])
     assert bench.records() == [
-        (first + 9, rejection(1, CONTEXT)),
-        (stash_miss + 9, rejection(3, requester=7, stream=7)),
-        (42, rejection(11, CONTEXT, requester=0, stream=0)),
+        (first + 10, rejection(1, CONTEXT)),
+        (stash_miss + 10, rejection(3, requester=7, stream=7)),
+        (43, rejection(11, CONTEXT, requester=0, stream=0)),
     ]
     assert bench.credit_out() == {11: 1, 12: 6, first + 11: 1, first + 12: 1, stash_miss + 11: 1}
 
