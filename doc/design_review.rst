@@ -2,11 +2,14 @@ tdi_lock design review
 ======================
 
 The plan was reviewed against the requirements before design work began, by
-working concrete cases through it, and a second time later on. Each fault
-below came with a failing case, and all are fixed in the specification. The
-last column names the test or run that covers the case, or says that it has
-not been run yet. The bench runs are those of the sign-off bench check at
-commit 5177fbd, all passing, on the RTL only. No netlist simulation has run.
+working concrete cases through it, and a second time later on. The change that
+holds the status records for one cycle in the east zone was reviewed in the
+same way. Each fault below came with a failing case, and all are fixed in the
+specification or the interface note. The last column names the test or run
+that covers the case, or says that it has not been run yet or is not covered.
+The bench runs of the first two tables are those of the sign-off bench check
+at commit 5177fbd, and those of the last table at the commit that adds
+that table. All pass, on the RTL only. No netlist simulation has run.
 
 Faults found in the plan
 ------------------------
@@ -113,3 +116,39 @@ Cases from the second review
      - A grid that leaves 40% of M6 free gives 262 tracks per band for 330 payload bits.
      - Floor raised to 65% free M6 over the bands.
      - Free M6 85.8% (run P2). IR estimate 1.58% at placement. Global route G2.
+
+Cases from the status record change
+-----------------------------------
+
+None of these cases needed an RTL change. In each the documents did not say
+exactly what the RTL does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R3.1
+     - medium
+     - Interface 3 locks with a zero count while its own request, one cycle behind the command, is rejected at the decision. The completion at ``t`` is chosen in ``t+1`` and written at the end of ``t+2`` behind that request's rejection, so it is on ``status_data`` at ``t+4``, not ``t+3`` as stated. Two completions at the same ``t`` are chosen in two cycles.
+     - Completion record chosen in ``t+1`` and on ``status_data`` from ``t+3`` at the earliest, behind earlier records and the stage-8 record written in the same cycle. The first place of the queue is the record of the packet that was at stage 8 in the cycle before.
+     - Bench run ``test=status`` (completion chosen in ``p+9`` behind a miss, four completions held back by the grant). Bench run ``test=drain`` (unlock record behind the response of ``p+5``).
+   * - R3.2
+     - medium
+     - Interface 5 is in error with a zero count. A count write of 3 at stage 8 meets a retire of interface 5 applied in the same cycle. Counts reports the retire (retire error and reason-11 record), Where requests meet drops it unreported. Both give a count of 3.
+     - One outcome in both places. The count takes the written value and the retire has no effect, with no retire error, record or loss.
+     - Bench run ``test=drain``: the write against a retire on a count of 5, and on a zero count (interface 23) with a free queue and with 16 records queued.
+   * - R3.3
+     - low
+     - A read of ``retire_errors`` at stage 8 in the cycle that a zero-count retire is applied has no stated result. A read of ``lost_records`` that arrives in ``q`` misses the loss of the record of the packet of ``q-1``, counted at the end of ``q+8``, although the remark on earlier packets suggested that it is included.
+     - ``retire_errors`` is raised at the end of the cycle in which the retire is applied. The interface note lists the refusals, retire errors and losses that a counter read arriving in ``q`` includes.
+     - Bench run ``test=status``: reads in two consecutive cycles on each side of a retire error and of lost records (interface 125), so that the first just misses each event and the second just sees it.
+   * - R3.4
+     - low
+     - Interface 5 completes a drain at the end of 108, and in 109 the lower-numbered interface 2 is chosen under the grant. A transition of interface 5 to error accepted in 109 replaces the waiting locked record, which is never sent, although the specification said that no completion is lost.
+     - The specification and the interface note say that the error's record replaces a waiting completion record and answers both transitions. A drain register read that arrives at least 4 cycles before the transition to error shows whether the drain had completed by then.
+     - Bench run ``test=drain`` (error replaces the waiting record of interface 27, one error record sent, and reads 4 and 3 cycles before the error for interfaces 34 and 35).

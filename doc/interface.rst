@@ -330,9 +330,19 @@ packets before them. The same order holds for the stash, the port register and
 the clear.
 
 The state field of a context read, and a whole drain register read, are taken
-in the cycle that the read is at stage 6, like the decision. A global register
-is read in the cycle that the read is at stage 8, where the refused count of
-earlier packets has already been raised.
+in the cycle that the read is at stage 6, like the decision. A read of a
+counter (global registers 1 to 3) that arrives in cycle ``q`` is taken at
+stage 8, in cycle ``q+8``, and returns the count as it stands at the start of
+that cycle. It includes:
+
+- every refused packet that arrived before ``q``;
+- every retire on a zero count applied up to cycle ``q+7``, that is, on
+  ``retire_in`` up to ``q+6``;
+- every loss counted up to the end of ``q+7``, that is, the lost records of
+  packets that arrived up to ``q-2`` and of retires applied up to ``q+6``.
+
+Note that the record of the packet that arrived in ``q-1`` is written, or lost,
+at the end of ``q+8``, so its loss is not in the value read.
 
 Clear
 ~~~~~
@@ -378,9 +388,11 @@ An accepted drain transition, in cycle ``p+2``:
   12);
 - completes at the end of the first cycle ``t >= p+8`` in which the count is
   zero. From ``t+1`` the state is the target, blocked and pending are clear,
-  done and record_pending are set. With the status queue's grant set in
-  ``t+1``, the completion record is chosen in ``t+1``, written at the end of
-  ``t+2`` and is on ``status_data`` from ``t+3``.
+  done and record_pending are set. The completion record is chosen in ``t+1``
+  at the earliest, when the status queue's grant is set and no lower-numbered
+  interface has a record waiting. It is written at the end of ``t+2`` at the
+  earliest and can be on ``status_data`` from ``t+3``, behind the records
+  written before it and behind the stage-8 record written in the same cycle.
 
 Because the first possible completion comes after the command's own slot has
 reached egress, every request that arrived before the command has passed
@@ -390,8 +402,17 @@ An accepted transition to error takes effect at the end of ``p+2``. From
 ``p+3`` the state is error, blocked and pending are clear, done and
 record_pending are set, and a pending drain is cancelled. A completion that
 would happen in the same cycle does not happen. A completion record that is
-still waiting is replaced by the error's. In error, requests are rejected at
-the decision (reason 7) and purged at egress (reason 12).
+still waiting is replaced by the error's, so the agent sees only the error's
+record, which answers the earlier transition as well. In error, requests are
+rejected at the decision (reason 7) and purged at egress (reason 12).
+
+The unit keeps no trace of a replaced completion. Once the error is accepted
+the drain register shows state error and target error, whether or not the
+drain had completed. A drain register read that arrives at least 4 cycles
+before the transition to error is taken no later than the cycle in which the
+error is judged, so it shows whether the drain had completed by then (done
+set and the state reached). An agent that needs to know sends such a read
+first.
 
 The command response is written to the status queue at the end of ``p+9``,
 and says whether the command was accepted. The completion record carries the
@@ -415,12 +436,19 @@ Counts
 cycle ``r`` is applied in cycle ``r+1``. In every cycle each count becomes
 ``count + up - down``. ``up`` is 1 when a non-posted request of that interface
 passes egress in that cycle. ``down`` is 1 when a retire of that interface is
-applied in that cycle and the count is not zero. A retire applied to a zero
-count is ignored, whatever egress does in the same cycle, adds one to
-``retire_errors`` and sends a record with reason 11, which is written into the
-status queue at the end of ``r+2``. A count write, which
-needs state error, takes effect at the end of the cycle in which the command is
-at stage 8, and overrides a retire of that interface applied in that cycle.
+applied in that cycle and the count is not zero.
+
+A retire applied to a zero count is ignored, whatever egress does in the same
+cycle. It raises ``retire_errors`` by one at the end of ``r+1`` and sends a
+record with reason 11, which is written into the status queue at the end of
+``r+2`` unless it is lost (Status queue).
+
+A count write, which needs state error, takes effect at the end of the cycle
+in which the command is at stage 8. A retire of the same interface applied in
+that cycle has no effect at all. The count takes the written value,
+``retire_errors`` is not raised, no record is sent and nothing is counted as
+lost, whether the count was zero or not. A count write that is refused leaves
+such a retire to the rules above.
 
 Status queue
 ------------
@@ -435,13 +463,15 @@ Every record is held in a register for one cycle before it is written into
 the queue. The queue takes at most two records at the end of a cycle, in this
 order:
 
-- first, the record of the packet at stage 8 (a response, or the rejection
-  record of a dropped or purged request). It is held at the end of ``p+8``,
-  written at the end of ``p+9`` and can be on ``status_data`` from ``p+10``.
+- first, the record of the packet that was at stage 8 in the cycle before (a
+  response, or the rejection record of a dropped or purged request). It is
+  held at the end of ``p+8``, written at the end of ``p+9`` and can be on
+  ``status_data`` from ``p+10``.
 - second, one record that the drain tracker chooses in cycle ``s`` and that is
   written at the end of ``s+1``. This is the completion record of the
   lowest-numbered interface with record_pending set when the grant is set in
   ``s``, or else the record of a retire applied in ``s`` to a zero count.
+  One completion record is chosen in a cycle, so others wait for later cycles.
 
 The grant is set in cycle ``s`` when at most 10 entries held completion and
 rejection-class records during cycle ``s-1``, counted before the writes at the
@@ -450,7 +480,9 @@ reset and in the first cycle after reset. A chosen completion record clears
 record_pending of its interface at the end of ``s``, except that a transition
 to error of that interface accepted in ``s`` leaves it set for the error's
 record. A completion record chosen under the grant always finds an entry, and
-one that is not chosen waits in record_pending, so no completion is lost.
+one that is not chosen waits in record_pending. The queue never drops a
+completion record. A waiting record is replaced only by a transition to error
+of its interface (Lock state and drain).
 
 A rejection-class record that finds 16 such records in the queue is lost. The
 second record of a cycle counts the first one among the 16. A retire record is
@@ -523,13 +555,17 @@ two transitions, one interface, back to back the second is judged after the firs
                                              unless it goes to error)
 completion and transition to error, one      error wins, no completion
 cycle
+waiting completion record and transition to  the error's record replaces it, the replaced
+error                                        completion is never reported
 egress increment and retire, one counter,    both apply, unless the count is zero, when the
 one cycle                                    retire is ignored and reported
-count write and retire, one cycle            the write wins, the retire is lost unreported
+count write and retire, one cycle            the count takes the written value, the retire
+                                             has no effect (no retire error, record or loss)
 ``credit_in`` and own returns, one cycle     added, sum above 255 carried
-response, completion and rejection records   stage-8 record first, then one completion record
-                                             under the grant or else one retire record,
-                                             responses always kept
+response, completion and rejection records   first the record of the packet that was at
+                                             stage 8 in the cycle before, then one completion
+                                             record under the grant or else one retire
+                                             record, responses always kept
 clear and traffic                            packets in the next 255 slots rejected or refused
 reset in mid-traffic                         pipeline and credits lost, port closed, stale
                                              retires reported

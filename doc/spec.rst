@@ -141,7 +141,12 @@ be recovered without a reset.
 The done bit tells that the last accepted transition has completed. A separate
 record-pending bit holds the completion record until the status queue grants
 it an entry, and new transitions other than to error are refused while it is
-set, so no completion is lost or reported for the wrong command.
+set. The queue therefore never drops a completion record, and no record is
+reported for the wrong command. A transition to error accepted while a record
+waits replaces that record, and the error's record answers both transitions.
+The drain register keeps no trace of the replaced completion, so an agent that
+needs to know reads the drain register before it sends the transition to error
+(interface note, Lock state and drain).
 
 The protocol was model-checked before the drain tracker's RTL was written. The
 models and their findings are in the tdi_lock protocol models note.
@@ -164,8 +169,9 @@ the queue's room logic to the write enables of the 32 entries (Global route
 check of the first placement). Every record is therefore held in a register
 in the east zone and written into the queue one cycle later:
 
-- the record of the packet at stage 8 is held at the end of ``p+8`` and
-  written at the end of ``p+9``;
+- the record of the packet at stage 8 in cycle ``p+8`` is held at the end of
+  that cycle and written at the end of ``p+9``, as the first of the two
+  records that the queue can take at once;
 - the drain tracker chooses at most one completion or retire record in each
   cycle ``s``, holds it at the end of ``s`` and has it written at the end of
   ``s+1``.

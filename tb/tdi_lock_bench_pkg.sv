@@ -697,6 +697,13 @@ package tdi_lock_bench_pkg;
                     pending ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_FF3F, note);
     endtask
 
+    // Whole drain register, target included
+    task read_drain_exact(int iface, logic [1:0] state, bit pending, bit blocked, bit done,
+                          bit record_pending, logic [1:0] target, int count, string note);
+      read_entry(TABLE_DRAIN, 4'd0, 8'(iface));
+      expect_record(drain_value(state, pending, blocked, done, record_pending, target, count), '1, note);
+    endtask
+
     task expect_drain(int iface, logic [1:0] state, bit pending, bit blocked, bit done,
                       bit record_pending, logic [1:0] target, int count, string note);
       read_drain(iface, state, pending, blocked, done, record_pending, target, count, note);
@@ -1162,6 +1169,8 @@ package tdi_lock_bench_pkg;
       int error_record;
       int error_response;
       int stale;
+      int replaced;
+      int cancelled;
 
       start_run(1'b1);
       clear_tables();
@@ -1268,6 +1277,39 @@ package tdi_lock_bench_pkg;
       retire_now(23);
       idle(3);
       expect_drain(23, ERROR, 1'b0, 1'b0, 1'b1, 1'b0, UNLOCKED, 0, "retires lower a written count");
+
+      // COUNT WRITE AND RETIRE ON A ZERO COUNT IN ONE CYCLE
+      // The case runs once with a free queue, where a retire record would be seen, and once
+      // with 16 records queued, where it would be lost and counted.
+      forget_watches();
+      stale = watch(rejection_record(REASON_RETIRE_ZERO, 0, 20'd0, 16'd0, 7'd23), 64'hFF00_FFFF_FFFF_FFFF);
+      expect_global(GLOBAL_RETIRE_ERRORS, 1, "retire errors before the count writes");
+      expect_global(GLOBAL_LOST_RECORDS, 0, "lost records before the count writes");
+      count_write(23, 4);
+      start = last_sent;
+      wait_until(start + 7);
+      retire_now(23);
+      idle(4);
+      expect_drain(23, ERROR, 1'b0, 1'b0, 1'b1, 1'b0, ERROR, 4, "count write over a retire on a zero count");
+      count_write(23, 0);
+      idle(10);
+      ready_mode = READY_LOW;
+      repeat (SHARED_ENTRIES)
+        miss_request();
+      count_write(23, 3);
+      start = last_sent;
+      wait_until(start + 7);
+      retire_now(23);
+      idle(4);
+      read_drain_exact(23, ERROR, 1'b0, 1'b0, 1'b1, 1'b0, ERROR, 3, "count write over a retire, queue full");
+      settle();
+      miss_request();
+      expect_record(rejection_record(REASON_MISS, 0, 20'd0, 16'd0, 7'd0), 64'hFFFF_0000_0000_0000,
+                    "no loss from a retire under a count write");
+      settle();
+      expect_seen(stale, -1, "no record for a retire under a count write");
+      expect_global(GLOBAL_RETIRE_ERRORS, 1, "no retire error for a retire under a count write");
+      expect_global(GLOBAL_LOST_RECORDS, 0, "no lost record for a retire under a count write");
 
       // ZERO COUNT AND STALE RETIRES
       retire_now(25);
@@ -1495,6 +1537,58 @@ package tdi_lock_bench_pkg;
       expect_seen(unlocked, start + 16, "unlock record behind the response of p+5");
       settle();
       expect_seen(locked, -1, "cancelled drain sends no record");
+
+      // DRAIN REGISTER READ AHEAD OF AN ERROR
+      // Interface 34 completes its lock while the grant is clear, so its record waits, and 35 is
+      // still draining. The errors leave both registers alike and send one error record each,
+      // so only the reads at p-4 show that 34 had locked.
+      write_context(35, 8'h75, 1'b0, 1'b1);
+      pair[35] = new_pair(7'd35, -1);
+      write_pair(pair[35], 7'd35, 1'b1);
+      request(pair[35], 40'h1000, 1'b1, 1'b0, 1'b0, 8'h00, 1'b0);
+      expect_forward(35, "request that holds the lock of 35 open");
+      settle();
+      forget_watches();
+      ready_mode = READY_LOW;
+      repeat (GRANT_LIMIT + 2)
+        miss_request();
+      idle(10);
+      transition(34, LOCKED);
+      expect_accepted(1'b1, "lock that completes with its record held back");
+      replaced = watch(completion_record(LOCKED, 7'd34), '1);
+      transition(35, LOCKED);
+      expect_accepted(1'b1, "lock that waits for a retire");
+      cancelled = watch(completion_record(LOCKED, 7'd35), '1);
+      idle(20);
+
+      start = cycle + 4;
+      read_drain_exact(34, LOCKED, 1'b0, 1'b0, 1'b1, 1'b1, LOCKED, 0, "read at p-4 shows the lock completed");
+      read_drain_exact(34, ERROR, 1'b0, 1'b0, 1'b1, 1'b1, ERROR, 0, "read at p-3 shows the error");
+      idle(2);
+      transition(34, ERROR);
+      expect_accepted(1'b1, "error over a waiting lock record");
+      if (last_sent != start)
+        fail("read ahead of the error lost its timing");
+
+      start = cycle + 4;
+      read_drain_exact(35, UNLOCKED, 1'b1, 1'b1, 1'b0, 1'b0, LOCKED, 1, "read at p-4 shows the lock draining");
+      read_drain_exact(35, ERROR, 1'b0, 1'b0, 1'b1, 1'b1, ERROR, 1, "read at p-3 shows the error");
+      idle(2);
+      transition(35, ERROR);
+      expect_accepted(1'b1, "error over a pending lock");
+      if (last_sent != start)
+        fail("read ahead of the error lost its timing");
+
+      idle(LATENCY);
+      read_drain_exact(34, ERROR, 1'b0, 1'b0, 1'b1, 1'b1, ERROR, 0, "no trace of the completed lock");
+      read_drain_exact(35, ERROR, 1'b0, 1'b0, 1'b1, 1'b1, ERROR, 1, "no trace of the pending lock");
+      idle(LATENCY);
+      settle();
+      expect_seen(replaced, -1, "replaced lock record never sent");
+      expect_seen(cancelled, -1, "cancelled lock sends no record");
+      for (int i = 34; i < 36; i++)
+        if (completions_seen[i] != 1 || completion_state[i] != ERROR)
+          fail($sformatf("interface %0d should report error once, %0d records", i, completions_seen[i]));
     endtask
 
     // DRAIN SWEEP OVER EVERY INTERFACE
@@ -1818,6 +1912,8 @@ package tdi_lock_bench_pkg;
       int waiting [4];
       int taken;
       int freed;
+      int errors;
+      int lost;
 
       start_run(1'b0);
       clear_tables();
@@ -2004,6 +2100,49 @@ package tdi_lock_bench_pkg;
                     "retire record lost on a full queue counted");
       settle();
       expect_global(GLOBAL_RETIRE_ERRORS, model.retire_errors, "retires on a zero count");
+
+      // COUNTER READS AT THE EDGE OF AN EVENT
+      // Reads of cycles q and q+1 straddle one event each, so the first just misses it and the
+      // second just sees it. Interface 125 has a zero count throughout.
+      expect_global(GLOBAL_LOST_RECORDS, model.lost_records, "lost records before the edge cases");
+      errors = model.retire_errors;
+      lost = model.lost_records;
+      read_entry(TABLE_GLOBAL, 4'd0, 8'(GLOBAL_RETIRE_ERRORS));
+      start_cycle = last_sent;
+      expect_record(64'(errors), '1, "read at q misses a retire on the pin at q+7");
+      read_entry(TABLE_GLOBAL, 4'd0, 8'(GLOBAL_RETIRE_ERRORS));
+      expect_record(64'(errors + 1), '1, "read at q+1 sees a retire on the pin at q+7");
+      wait_until(start_cycle + 7);
+      retire_now(125);
+      settle();
+
+      // The packet of q-1 finds all 16 shared entries in use and is lost at the end of q+8
+      ready_mode = READY_LOW;
+      repeat (SHARED_ENTRIES + 1)
+        miss_request();
+      read_entry(TABLE_GLOBAL, 4'd0, 8'(GLOBAL_LOST_RECORDS));
+      start_cycle = last_sent;
+      expect_record(64'(lost), '1, "read at q misses the loss of the packet of q-1");
+      read_entry(TABLE_GLOBAL, 4'd0, 8'(GLOBAL_LOST_RECORDS));
+      expect_record(64'(lost + 1), '1, "read at q+1 sees the loss of the packet of q-1");
+
+      // Retires on the pin at q+5 and q+6 are lost at the end of q+7 and q+8
+      read_entry(TABLE_GLOBAL, 4'd0, 8'(GLOBAL_LOST_RECORDS));
+      start_cycle = last_sent;
+      expect_record(64'(lost + 2), '1, "read at q sees the loss of the retire of q+5, not of q+6");
+      read_entry(TABLE_GLOBAL, 4'd0, 8'(GLOBAL_LOST_RECORDS));
+      expect_record(64'(lost + 3), '1, "read at q+1 sees the loss of the retire of q+6");
+      read_entry(TABLE_GLOBAL, 4'd0, 8'(GLOBAL_RETIRE_ERRORS));
+      expect_record(64'(errors + 3), '1, "retire errors counted although their records are lost");
+      wait_until(start_cycle + 5);
+      retire_now(125);
+      retire_now(125);
+      idle(12);
+      settle();
+      miss_request();
+      expect_record(rejection_record(REASON_MISS, 3, 20'd0, 16'd0, 7'd0), 64'hFFFF_0000_0000_0000,
+                    "three lost records in the next record");
+      settle();
     endtask
 
     task test_credits();

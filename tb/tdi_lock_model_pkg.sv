@@ -79,7 +79,6 @@ package tdi_lock_model_pkg;
   localparam word_t CONTEXT_BITS = 64'h0000_0000_0000_0FFC;
   localparam word_t STREAM_BITS  = 64'h0000_0000_0000_01FF;
   localparam word_t READ_BITS    = 64'h7FFF_FFFF_FFFF_FFFF;
-  localparam word_t TARGET_BITS  = 64'h0000_0000_0000_00C0;
   localparam word_t CONTEXT_FIELD = 64'h0000_0000_0000_007F;
 
   // HASH MASKS
@@ -310,7 +309,6 @@ package tdi_lock_model_pkg;
     bit         blocked [INTERFACES];
     bit         pending [INTERFACES];
     logic [1:0] target [INTERFACES];
-    bit         target_reset [INTERFACES];    // no transition accepted since the reset
     bit         done [INTERFACES];
     bit         record_pending [INTERFACES];
     int         count [INTERFACES];
@@ -397,7 +395,6 @@ package tdi_lock_model_pkg;
         blocked[i] = 1'b0;
         pending[i] = 1'b0;
         target[i] = UNLOCKED;
-        target_reset[i] = 1'b1;
         done[i] = 1'b0;
         record_pending[i] = 1'b0;
         count[i] = 0;
@@ -718,13 +715,7 @@ package tdi_lock_model_pkg;
         return;
       case (slots[s].table_id)
         TABLE_CONTEXT: slots[s].response.data[1:0] = state[slots[s].index[6:0]];
-        TABLE_DRAIN: begin
-          slots[s].response.data = drain_register(slots[s].index[6:0]);
-          // Target is compared while a transition is pending and, at its reset value, until the
-          // first transition is accepted. It is not defined at other times.
-          if (!pending[slots[s].index[6:0]] && !target_reset[slots[s].index[6:0]])
-            slots[s].response.mask = ~TARGET_BITS;
-        end
+        TABLE_DRAIN:   slots[s].response.data = drain_register(slots[s].index[6:0]);
         default: ;
       endcase
     endfunction
@@ -959,7 +950,6 @@ package tdi_lock_model_pkg;
         target[drain_iface] = slots[judged].target;
         done[drain_iface] = 1'b0;
         pending_since[drain_iface] = slots[judged].arrival;
-        target_reset[drain_iface] = 1'b0;
       end
       if (error_iface >= 0) begin
         state[error_iface] = ERROR;
@@ -967,7 +957,7 @@ package tdi_lock_model_pkg;
         pending[error_iface] = 1'b0;
         done[error_iface] = 1'b1;
         record_pending[error_iface] = 1'b1;
-        target_reset[error_iface] = 1'b0;
+        target[error_iface] = ERROR;
       end
       foreach (completed[k]) begin
         state[completed[k]] = target[completed[k]];
