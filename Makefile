@@ -14,7 +14,8 @@ SIGNOFF := signoff run $(CONFIG) -j $(NUM_THREADS)
 run_openroad = @mkdir -p $(LOGS); echo "openroad $(2)"; \
   $(OPENROAD) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: synth floorplan pdn scan place groute picture early ci ci-flow bench model test-model xcheck signoff FORCE
+.PHONY: synth floorplan pdn scan place cts groute route final gds clock-report picture early ci ci-flow bench model \
+  test-model xcheck signoff FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -28,6 +29,11 @@ FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl $(CONSTRAINTS) $(FLOW)/1_s
 PDN_INPUTS := flow/setup.tcl flow/pdn.tcl $(CONSTRAINTS) $(FLOW)/2_floorplan.odb
 SCAN_INPUTS := flow/setup.tcl flow/scan_swap.tcl $(CONSTRAINTS) $(FLOW)/3_pdn.odb
 PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl $(CONSTRAINTS) $(FLOW)/4_scan.odb
+CTS_INPUTS := flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) $(FLOW)/5_place.odb
+GROUTE_INPUTS := flow/setup.tcl flow/groute.tcl $(CONSTRAINTS) $(FLOW)/6_cts.odb
+ROUTE_INPUTS := flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(FLOW)/7_groute.odb
+FINAL_INPUTS := flow/setup.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/8_route.odb
+GDS_INPUTS := flow/gds.sh $(FLOW)/final.def
 
 # STAMPS
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
@@ -45,12 +51,32 @@ $(STAMPS)/scan.sha: $(SCAN_INPUTS) FORCE
 $(STAMPS)/place.sha: $(PLACE_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(PLACE_INPUTS) $(SETTINGS)
 
+$(STAMPS)/cts.sha: $(CTS_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(CTS_INPUTS) $(SETTINGS)
+
+$(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(GROUTE_INPUTS) $(SETTINGS)
+
+$(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(ROUTE_INPUTS) $(SETTINGS)
+
+$(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(FINAL_INPUTS) $(SETTINGS)
+
+$(STAMPS)/gds.sha: $(GDS_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(GDS_INPUTS)
+
 # FLOW STAGES
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 scan: $(FLOW)/4_scan.odb
 place: $(FLOW)/5_place.odb
+cts: $(FLOW)/6_cts.odb
+groute: $(FLOW)/7_groute.odb
+route: $(FLOW)/8_route.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
 
 $(FLOW)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS)
@@ -68,10 +94,31 @@ $(FLOW)/4_scan.odb: $(STAMPS)/scan.sha
 $(FLOW)/5_place.odb: $(STAMPS)/place.sha
 	$(call run_openroad,5_place,flow/place.tcl)
 
+$(FLOW)/6_cts.odb: $(STAMPS)/cts.sha
+	$(call run_openroad,6_cts,flow/cts.tcl)
+
+$(FLOW)/7_groute.odb: $(STAMPS)/groute.sha
+	$(call run_openroad,7_groute,flow/groute.tcl)
+
+$(FLOW)/8_route.odb: $(STAMPS)/route.sha
+	$(call run_openroad,8_route,flow/route.tcl)
+
+# The final stage also writes the netlist, DEF and SPEF beside the database.
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(STAMPS)/final.sha
+	$(call run_openroad,9_final,flow/final.tcl)
+
+$(FLOW)/final.gds: $(STAMPS)/gds.sha
+	bash flow/gds.sh > $(LOGS)/10_gds.log 2>&1 || { tail -n 30 $(LOGS)/10_gds.log; exit 1; }
+
 # CHECKS
-# Global routing is a congestion check of the placed design here, with its overflow in the log.
-groute: place
-	$(call run_openroad,6_groute,flow/groute.tcl)
+# Clock arrivals one corner at a time, after the tree and on the final database with its extracted parasitics.
+clock-report: $(FLOW)/final.odb
+	for corner in SS FF; do \
+	  FLOW_CORNERS=$$corner CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF=$(FLOW)/final.spef \
+	    CLOCK_REPORT=$(FLOW)/reports/clock_$$corner.txt \
+	    $(OPENROAD) -log $(LOGS)/clock_$$corner.log flow/clock_report.tcl > /dev/null || exit 1; \
+	  grep -H result $(FLOW)/reports/clock_$$corner.txt; \
+	done
 
 picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW)/5_place.odb PICTURE_PNG=runs/place.png \

@@ -10,6 +10,10 @@ set floorplan_db $build_dir/2_floorplan.odb
 set pdn_db $build_dir/3_pdn.odb
 set scan_db $build_dir/4_scan.odb
 set place_db $build_dir/5_place.odb
+set cts_db $build_dir/6_cts.odb
+set groute_db $build_dir/7_groute.odb
+set route_db $build_dir/8_route.odb
+set final_db $build_dir/final.odb
 
 set func_sdc $root_dir/constraints/func.sdc
 set shift_sdc $root_dir/constraints/shift.sdc
@@ -42,11 +46,16 @@ foreach macro $sram_macros {
 # LIBERTY BY CORNER
 # The standard cells are read first because the first library sets the units (ps, fF) that the SDC is written in.
 # The SRAMs have a typical view only, which is read at every corner and derated by 10% in the SDC.
-define_corners SS FF TT
+# A report that needs one corner at a time names it in FLOW_CORNERS.
+set corners {SS FF TT}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
 suppress_message STA 1212
 suppress_message STA 1140
 
-foreach corner {SS FF TT} {
+foreach corner $corners {
   foreach flavor $vt_flavors {
     set vt ${flavor}VT
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz

@@ -1,0 +1,260 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_checkpoint $place_db
+read_sdc $func_sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage_start [clock seconds]
+set stage_times {}
+
+proc stage_done {name} {
+  global stage_start stage_times
+  set now [clock seconds]
+  lappend stage_times [list $name [expr {$now - $stage_start}]]
+  set stage_start $now
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# SRAM CLOCK PINS
+# The SRAM clock pins come off the clock net, so that the tree builder balances the registers alone. They are
+# tapped from the tree below, earlier than the registers, to cut hold buffering on the SRAM inputs.
+set clock_net [$block findNet clk]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne "NULL"} {
+      lappend sram_pins $pin
+      $pin disconnect
+    }
+  }
+}
+if {[llength $sram_pins] != 22} {
+  error "found [llength $sram_pins] SRAM clock pins, expected 22"
+}
+
+# REGISTER TREE
+# Leaf clusters of up to 20 sinks within 40 um keep the last level short, and balanced levels keep the gated
+# branches within the skew of the ungated ones.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
+  -apply_ndr none
+stage_done register_tree
+
+# SRAM CLOCK TAPS
+# Each SRAM clock pin gets a buffer of its own in the central channel next to its pin channel, driven from the
+# ungated part of the register tree at the level whose arrival gives the planned advance over the register mean
+# at FF. The SRAM nets are mostly wire, whose delay scales less than the buffers' between the corners, so the taps
+# are chosen on FF arrivals, and chosen again once with each tap's own delay as measured.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_advance_ff 65.0
+
+# Late arrival of a rising clock at a pin, at one corner, in ps. The arrivals exist once a slack has been asked for.
+proc arrival_at {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [split [$path tag]] 1] eq $corner} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$latest eq {} || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  if {$latest eq {}} {
+    error "no clock arrival at $pin_name at $corner"
+  }
+  return $latest
+}
+
+sta::worst_slack -max
+set register_sum 0.0
+set register_count 0
+foreach pin [all_registers -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set register_sum [expr {$register_sum + [arrival_at [get_full_name $pin] FF]}]
+    incr register_count
+  }
+}
+set register_mean [expr {$register_sum / $register_count}]
+set sram_target [expr {$register_mean - $sram_advance_ff}]
+puts "SRAM clock target [format %.1f $sram_target] ps at FF, register mean [format %.1f $register_mean]"
+
+# Tree buffers that reach the clock port through buffers alone, so no clock gate lies above a tap.
+proc ungated {inst} {
+  global ungated_memo
+  if {[info exists ungated_memo($inst)]} {
+    return $ungated_memo($inst)
+  }
+  set result 0
+  set net [[$inst findITerm A] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    set result 1
+  } else {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set result [ungated [$iterm getInst]]
+      }
+    }
+  }
+  set ungated_memo($inst) $result
+  return $result
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[ungated $inst]} {
+    lassign [$inst getLocation] x y
+    lappend candidates [list $inst $x $y [arrival_at [$inst getName]/Y FF]]
+  }
+}
+puts "SRAM clock taps: [llength $candidates] ungated tree buffers to choose from"
+
+# The tap sits in the central channel, 8 um from the band that holds its SRAM.
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set reach [expr {80 * $dbu}]
+set taps {}
+foreach pin $sram_pins {
+  set box [$pin getBBox]
+  set x [$box xMin]
+  set y [expr {[$box yMin] > $middle_y ? $middle_y + 8 * $dbu : $middle_y - 8 * $dbu}]
+  set index [llength $taps]
+  set buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  lappend taps [list $buffer $x $y $pin]
+}
+
+proc choose_source {x y wanted} {
+  global candidates reach
+  set best {}
+  set best_error 1e9
+  foreach candidate $candidates {
+    lassign $candidate inst cx cy arrival
+    if {abs($cx - $x) + abs($cy - $y) > $reach} {
+      continue
+    }
+    set error [expr {abs($arrival - $wanted)}]
+    if {$error < $best_error} {
+      set best $inst
+      set best_error $error
+    }
+  }
+  if {$best eq {}} {
+    error "no ungated tree buffer within reach of the SRAM tap at $x $y"
+  }
+  return $best
+}
+
+# A first guess of 25 ps for the tap's buffer and wire, then the measured figure.
+foreach pass {1 2} {
+  set results {}
+  foreach tap $taps {
+    lassign $tap buffer x y pin
+    set input [$buffer findITerm A]
+    if {$pass == 1} {
+      set tap_delay 25.0
+    } else {
+      set source_name [[[[$input getNet] getFirstOutput] getInst] getName]
+      set tap_delay [expr {[arrival_at [[$pin getInst] getName]/clk FF] - [arrival_at $source_name/Y FF]}]
+      $input disconnect
+    }
+    set source [choose_source $x $y [expr {$sram_target - $tap_delay}]]
+    $input connect [[$source findITerm Y] getNet]
+    lappend results "[$buffer getName] from [$source getName], tap delay [format %.1f $tap_delay]"
+  }
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  puts "SRAM clock taps, pass $pass:\n  [join $results "\n  "]"
+}
+foreach tap $taps {
+  set pin [lindex $tap 3]
+  set name [[$pin getInst] getName]
+  puts [format "SRAM clock advance at FF %6.1f ps  %s" [expr {$register_mean - [arrival_at $name/clk FF]}] $name]
+}
+stage_done sram_taps
+
+# SDC AFTER THE TREE
+# The port budgets follow the mean clock arrival at the registers once the clock is propagated.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set displacement {60 60}
+detailed_placement -max_displacement $displacement
+stage_done legalize_tree
+
+# SETUP REPAIR
+repair_timing -setup -setup_margin 20
+stage_done repair_setup
+
+# HOLD REPAIR
+# scan_en is left free, so that the shift paths between neighbouring scan flops are repaired in the same pass.
+# The slim delay cells (HB*xp67) hold more delay per site than buffers.
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $delay_cells
+stage_done repair_hold
+
+detailed_placement -max_displacement $displacement
+check_placement -verbose
+global_connect
+stage_done legalize
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $reports_dir/cts.txt w]
+puts $report "setup_wns_ss_ps   [format %.1f [sta::worst_slack -max -corner SS]]"
+puts $report "setup_tns_ss_ps   [format %.1f [sta::total_negative_slack -max -corner SS]]"
+puts $report "hold_wns_ss_ps    [format %.1f [sta::worst_slack -min -corner SS]]"
+puts $report "hold_wns_ff_ps    [format %.1f [sta::worst_slack -min -corner FF]]"
+puts $report "hold_tns_ff_ps    [format %.1f [sta::total_negative_slack -min -corner FF]]"
+puts $report ""
+puts $report "stage times (s)"
+foreach entry $stage_times {
+  puts $report [format "  %-20s %6d" {*}$entry]
+}
+puts $report ""
+puts $report "setup at SS"
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 20 -sort_by_slack] {
+  puts $report [format "  %9.1f  %-60s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+puts $report ""
+puts $report "hold at FF"
+foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 20 -sort_by_slack] {
+  puts $report [format "  %9.1f  %-60s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
+report_checks -path_delay max -corner SS -format full_clock_expanded -fields {slew cap fanout} \
+  > $reports_dir/cts_setup_ss.txt
+report_checks -path_delay min -corner FF -format full_clock_expanded > $reports_dir/cts_hold_ff.txt
+report_clock_skew > $reports_dir/cts_skew.txt
+
+write_db $cts_db
