@@ -35,10 +35,13 @@ proc arrival {pin} {
 
 set register_arrivals {}
 set sram_arrivals {}
+# Clock gates are not sinks of the tree and are left out.
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set name [get_full_name $cell]
-  if {[string match fakeram* [get_property $cell ref_name]]} {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    continue
+  } elseif {[string match fakeram* [get_property $cell ref_name]]} {
     dict set sram_arrivals $name [arrival $pin]
   } else {
     dict set register_arrivals $name [arrival $pin]

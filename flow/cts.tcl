@@ -36,12 +36,12 @@ if {[llength $sram_pins] != 22} {
 }
 
 # REGISTER TREE
-# Leaf clusters of up to 20 sinks within 40 um keep the last level short, and balanced levels keep the gated
-# branches within the skew of the ungated ones.
+# Leaf clusters of up to 16 sinks within 30 um keep the last level short. With 20 sinks and 40 um, leaf nets of
+# the widely spread payload ranks reached 130 um and one leaf buffer took 107 ps at FF, which broke hold on the
+# scan paths next to it.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -balance_levels \
-  -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -apply_ndr none
 stage_done register_tree
 
 # SRAM CLOCK TAPS
@@ -78,7 +78,8 @@ sta::worst_slack -max
 set register_sum 0.0
 set register_count 0
 foreach pin [all_registers -clock_pins] {
-  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set ref_name [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match fakeram* $ref_name] && ![string match ICG* $ref_name]} {
     set register_sum [expr {$register_sum + [arrival_at [get_full_name $pin] FF]}]
     incr register_count
   }
@@ -194,6 +195,118 @@ foreach tap $taps {
   puts [format "SRAM clock advance at FF %6.1f ps  %s" [expr {$register_mean - [arrival_at $name/clk FF]}] $name]
 }
 stage_done sram_taps
+
+# PORT REGISTER BRANCHES
+# Registers on port paths must lie within 30 ps of the register mean, since the port budgets count from it. The
+# branch that feeds them from the ungated tree (a leaf buffer, or the clock gate of a gated rank) is driven instead
+# from the tree net whose arrival cancels its port registers' mean offset, when that is more than 12 ps at FF. The
+# offsets are measured again for a second pass.
+set data_inputs [get_ports {req_in_valid req_in_data[*] status_ready credit_in[*] retire_in[*]}]
+set data_outputs [get_ports {req_out_valid req_out_data[*] status_valid status_data[*] credit_out[*]}]
+set port_registers {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  lappend port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
+# The input pin of the branch that a clock pin hangs from: the first leaf buffer or clock gate whose own input
+# comes from the ungated tree.
+proc branch_input {clock_pin} {
+  while {1} {
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set input [$inst findITerm CLK]
+    } else {
+      return {}
+    }
+    set above [[$input getNet] getFirstOutput]
+    if {[llength [[$input getNet] getBTerms]] > 0} {
+      return {}
+    }
+    if {[string match BUF* [[[$above getInst] getMaster] getName]] && [ungated [$above getInst]]} {
+      return $input
+    }
+    set clock_pin $input
+  }
+}
+
+# A branch must never be driven from below itself, which would close a loop in the tree.
+proc below {inst branch} {
+  while {$inst ne $branch} {
+    set master [[$inst getMaster] getName]
+    set input [expr {[string match ICG* $master] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set branch_reach [expr {60 * $dbu}]
+foreach pass {1 2} {
+  set branch_offsets {}
+  foreach inst $port_registers {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [branch_input $clock_pin]
+    if {$input ne {}} {
+      dict lappend branch_offsets $input [expr {[arrival_at [$inst getName]/CLK FF] - $register_mean}]
+    }
+  }
+  set moves {}
+  dict for {input offsets} $branch_offsets {
+    set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+    if {abs($offset) <= 12.0} {
+      continue
+    }
+    set branch [$input getInst]
+    set wanted [expr {[arrival_at [$branch getName]/[[$input getMTerm] getName] FF] - $offset}]
+    lassign [$branch getLocation] x y
+    set best {}
+    set best_error 1e9
+    foreach candidate $candidates {
+      lassign $candidate inst cx cy arrival
+      if {abs($cx - $x) + abs($cy - $y) > $branch_reach || [below $inst $branch]} {
+        continue
+      }
+      set error [expr {abs($arrival - $wanted)}]
+      if {$error < $best_error} {
+        set best $inst
+        set best_error $error
+      }
+    }
+    if {$best eq {} || [[$best findITerm Y] getNet] eq [$input getNet]} {
+      continue
+    }
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+    lappend moves "[$branch getName] ([llength $offsets] port registers, [format %+.1f $offset] ps) from [$best getName]"
+  }
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  puts "Port register branches, pass $pass:\n  [join $moves "\n  "]"
+}
+stage_done port_branches
 
 # SDC AFTER THE TREE
 # The port budgets follow the mean clock arrival at the registers once the clock is propagated.
