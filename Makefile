@@ -15,7 +15,7 @@ run_openroad = @mkdir -p $(LOGS); echo "openroad $(2)"; \
   $(OPENROAD) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
 .PHONY: synth floorplan pdn scan place cts groute route final gds clock-report picture early ci ci-flow bench model \
-  test-model xcheck signoff FORCE
+  test-model xcheck scan-sim gate-latency gate-xcheck cell-mix bus-plan own-checks signoff FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -145,5 +145,39 @@ test-model:
 xcheck:
 	bash tests/fourstate/run.sh
 
-signoff:
-	$(SIGNOFF) --out build/signoff
+# NETLIST AND LAYOUT CHECKS
+# The outline stands here until RTL freeze fixes it.
+NETLIST ?= $(FLOW)/final.v
+DB ?= $(FLOW)/final.odb
+DIE_WIDTH ?= 298.35
+DIE_HEIGHT ?= 119.34
+
+scan-sim:
+	python3 tests/scan/scan_check.py $(NETLIST)
+
+gate-latency:
+	python3 tests/gates/gate_latency.py $(NETLIST)
+
+gate-xcheck:
+	bash tests/fourstate/run.sh $(NETLIST)
+
+cell-mix:
+	python3 tests/cell_mix.py $(DB) --width $(DIE_WIDTH) --height $(DIE_HEIGHT)
+
+bus-plan: place
+	python3 flow/check_bus_plan.py
+
+# Every own check runs, and the target fails if any of them failed.
+OWN_CHECKS := clock-report scan-sim gate-latency gate-xcheck cell-mix bus-plan
+
+own-checks: final
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# The sign-off command and the own checks both run, and either failing fails the target.
+signoff: gds
+	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) --out build/signoff || status=1; \
+	exit $$status

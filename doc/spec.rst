@@ -216,12 +216,38 @@ Payload ranks are gated by their valid bit and other wide registers by their
 enables, through one clock gate wrapper on the kit's ICG cell with its test
 enable on ``scan_en``.
 
-The SRAM clock pins get their own branch, at least 45 ps ahead of the register
-tree's mean arrival at FF and about 75 ps at SS, since buffer delay scales by
-about 0.6 between the corners. The 1,579 SRAM signal inputs need 65 ps of hold
-at FF (50 ps, the 10% derate and 10 ps of uncertainty), and the advance takes
-most of it off the hold buffers. Registers on port paths stay within 30 ps of
-the mean.
+The clock tree is built in three steps by our own clock tree stage.
+
+- The register tree is built by the tree builder with the 22 SRAM clock pins
+  taken off the clock net, so it balances the 12,957 registers alone. Leaf
+  clusters hold at most 16 sinks within 30 um.
+- Each SRAM clock pin gets a buffer of its own in the central channel beside
+  its pin channel. The buffer is driven from the ungated part of the register
+  tree, at the level whose arrival at FF gives 65 ps of advance over the
+  register mean. The 1,579 SRAM signal inputs need 65 ps of hold at FF (50 ps,
+  the 10% derate and 10 ps of uncertainty), and the advance takes most of it
+  off the hold buffers. The taps are chosen on FF arrivals because the SRAM
+  nets are mostly wire, whose delay scales less between the corners than the
+  buffers' delay.
+- Every leaf buffer or clock gate that feeds registers on port paths is
+  driven from the tree net that brings its registers within 12 ps of the
+  register mean at FF. The port budgets count from that mean, so these
+  registers must stay within 30 ps of it at every corner.
+
+The targets of the tree are:
+
+=============================================== ============ ============
+Figure                                          FF           SS
+=============================================== ============ ============
+Mean insertion delay of the registers           at most 300  at most 480
+SRAM clock advance over the register mean       45 to 90     reported
+Port registers from the register mean           within 30    within 30
+=============================================== ============ ============
+
+The insertion target allows for a root at the west edge, a tree across the
+298 um die and one clock gate level. The clock report measures every figure
+one corner at a time, since the sign-off command's clock figures count only
+the registers of one level.
 
 Scan
 ----

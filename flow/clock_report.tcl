@@ -19,8 +19,9 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 }
 
 # LIMITS
-set sram_advance_floor 45.0      ;# FF; the SS figure is reported only
+set sram_advance_window {45.0 90.0}   ;# FF; the SS figure is reported only
 set port_register_window 30.0
+set insertion_ceiling [dict get {SS 480.0 FF 300.0 TT 400.0} $corner]
 
 # ARRIVALS
 # The arrival of a clock pin is taken midway between its early and late figure.
@@ -93,10 +94,12 @@ foreach entry $port_offsets {
 
 # SRAM ADVANCE
 set advance_min 1e9
+set advance_max -1e9
 set sram_lines {}
 foreach name [lsort [dict keys $sram_arrivals]] {
   set advance [expr {$register_mean - [dict get $sram_arrivals $name]}]
   set advance_min [expr {min($advance_min, $advance)}]
+  set advance_max [expr {max($advance_max, $advance)}]
   lappend sram_lines [format "  %7.1f  %7.1f  %s" [dict get $sram_arrivals $name] $advance $name]
 }
 
@@ -105,8 +108,12 @@ set failures {}
 if {abs($port_worst) > $port_register_window} {
   lappend failures "port register $port_worst_name is [format %.1f $port_worst] ps from the mean"
 }
-if {$corner eq "FF" && $advance_min < $sram_advance_floor} {
-  lappend failures "SRAM advance [format %.1f $advance_min] ps at FF is below $sram_advance_floor ps"
+lassign $sram_advance_window advance_floor advance_ceiling
+if {$corner eq "FF" && ($advance_min < $advance_floor || $advance_max > $advance_ceiling)} {
+  lappend failures "SRAM advance [format %.1f $advance_min] to [format %.1f $advance_max] ps at FF, outside $advance_floor to $advance_ceiling ps"
+}
+if {$register_mean > $insertion_ceiling} {
+  lappend failures "mean insertion [format %.1f $register_mean] ps above $insertion_ceiling ps"
 }
 
 set output [open $report_file w]
@@ -120,6 +127,7 @@ puts $output "port_registers        [llength $port_registers]"
 puts $output "port_offset_worst_ps  [format %.1f $port_worst]  $port_worst_name"
 puts $output "port_outside_window   $port_outside"
 puts $output "sram_advance_min_ps   [format %.1f $advance_min]"
+puts $output "sram_advance_max_ps   [format %.1f $advance_max]"
 puts $output ""
 puts $output "Port registers farthest from the mean (ps)"
 foreach entry [lrange $port_offsets 0 9] {

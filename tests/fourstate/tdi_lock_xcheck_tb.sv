@@ -28,12 +28,16 @@ module tdi_lock_xcheck_tb;
   always #HALF_PERIOD clk = ~clk;
 
   // CONTROL OUTPUTS
+  // In function mode a netlist's scan_out shows the last flop of each chain, which can be a payload flop
+  // without reset, so a netlist run (+netlist) leaves it out.
+  logic        netlist_run;
   logic [17:0] control;
-  assign control = {req_out_valid, status_valid, credit_out, scan_out};
+  assign control = {req_out_valid, status_valid, credit_out, netlist_run ? 8'h00 : scan_out};
 
   int unknown_cycles = 0;
 
   initial begin
+    netlist_run = $test$plusargs("netlist");
     req_in_valid = 1'b0;
     req_in_data = '0;
     status_ready = 1'b1;
