@@ -36,10 +36,11 @@ set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
+# The hold checks of the scan inputs hold whatever scan_en is, so this pass repairs the shift paths too. scan_en
+# keeps its case analysis: freed, its own paths to 13,000 scan enables would need setup at 1 GHz, which they
+# never have, and their hold repair stalled on that.
 unset_dont_use $delay_cells
-unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5
-set_case_analysis 0 [get_ports scan_en]
 set_dont_use $delay_cells
 detailed_placement -max_displacement $displacement
 check_placement -verbose
