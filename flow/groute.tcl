@@ -29,13 +29,13 @@ set setup_before [sta::worst_slack -max -corner SS]
 set hold_before [sta::worst_slack -min -corner FF]
 
 # REPAIR ON ROUTED WIRES
-# Setup and hold are repaired again with the routed lengths. The changed nets are rerouted incrementally, so the
-# guides stay those of the final placement.
+# Setup and hold are repaired again with the routed lengths, and the design is then routed again in full. Repair
+# inside an incremental route stopped with GRT-0228 (an edge usage of 65535 against 3300) on its first setup move.
 set displacement {60 60}
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
+
 # The hold checks of the scan inputs hold whatever scan_en is, so this pass repairs the shift paths too. scan_en
 # keeps its case analysis: freed, its own paths to 13,000 scan enables would need setup at 1 GHz, which they
 # never have, and their hold repair stalled on that.
@@ -44,14 +44,18 @@ repair_timing -hold -hold_margin 5
 set_dont_use $delay_cells
 detailed_placement -max_displacement $displacement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports_dir/groute_congestion_repair.rpt
 stage_done repair
 
+global_route -congestion_report_file $reports_dir/groute_congestion_repair.rpt
+stage_done global_route_again
+
 # ANTENNAS
-# Diodes go in before detailed routing, on the nets that the global routes show as too long on one layer.
-estimate_parasitics -global_routing
-repair_antennas -iterations 5 -ratio_margin 10
-check_placement -verbose
+# The kit's LEF states no antenna rules, so the check finds nothing and no diode goes in. The check still runs, so
+# that a net that breaks a rule is repaired here, before detailed routing.
+if {[check_antennas] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement -verbose
+}
 stage_done antennas
 
 # REPORTS

@@ -27,7 +27,8 @@ detailed_route {*}$route_args
 stage_done detailed_route
 
 # ANTENNAS
-# A net that still breaks the antenna rule after routing gets a diode and is routed again, up to three rounds.
+# A net that still breaks an antenna rule after routing gets a diode and is routed again, up to three rounds. The
+# kit's LEF states no antenna rules, so none is expected.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
