@@ -8,6 +8,9 @@ LOGS := $(FLOW)/logs
 CONFIG := signoff/tdi_lock.toml
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+
+# Detailed routing takes half of the flow's time and gets more threads of its own, pinned like NUM_THREADS.
+ROUTE_THREADS ?= 12
 SIGNOFF := signoff run $(CONFIG) -j $(NUM_THREADS)
 
 # The tool's own log keeps the whole output, and only its tail is shown on a failure.
@@ -58,7 +61,7 @@ $(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(GROUTE_INPUTS) $(SETTINGS)
 
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
-	@python3 flow/stamp.py $@ $(ROUTE_INPUTS) $(SETTINGS)
+	@python3 flow/stamp.py $@ $(ROUTE_INPUTS) $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
 
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS) $(SETTINGS)
@@ -101,7 +104,9 @@ $(FLOW)/7_groute.odb: $(STAMPS)/groute.sha
 	$(call run_openroad,7_groute,flow/groute.tcl)
 
 $(FLOW)/8_route.odb: $(STAMPS)/route.sha
-	$(call run_openroad,8_route,flow/route.tcl)
+	@mkdir -p $(LOGS); echo "openroad flow/route.tcl, $(ROUTE_THREADS) threads"; \
+	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(LOGS)/8_route.log flow/route.tcl > /dev/null || { tail -n 30 $(LOGS)/8_route.log; exit 1; }
 
 # The final stage also writes the netlist, DEF and SPEF beside the database.
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(STAMPS)/final.sha

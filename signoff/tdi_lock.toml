@@ -45,3 +45,15 @@ reason = "asynchronous reset pin, released through the two-flop synchronizer"
 [power]
 workload = "test=workload"
 mode = "func"
+
+# OUTLINE FROZEN AT RTL FREEZE
+# 2.5:1 at 56% of the frozen netlist's cell area with scan flops, plus the macros.
+[[goal]]
+figure = "die_width_um"
+min = 298.34
+max = 298.36
+
+[[goal]]
+figure = "die_height_um"
+min = 119.33
+max = 119.35
