@@ -21,8 +21,9 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports_dir/route_drc.rpt \
-  -drc_report_iter_step 10 -verbose 1]
+# The router takes its layers from the same setting as the global router, M2 to M7 for signals.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set route_args [list -output_drc $reports_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 stage_done detailed_route
 
