@@ -10,7 +10,7 @@ CONFIG := signoff/tdi_lock.toml
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
 # Detailed routing takes half of the flow's time and gets more threads of its own, pinned like NUM_THREADS.
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 SIGNOFF := signoff run $(CONFIG) -j $(NUM_THREADS)
 
 # The tool's own log keeps the whole output, and only its tail is shown on a failure.
@@ -125,8 +125,9 @@ clock-report: $(FLOW)/final.odb
 	  grep -H result $(FLOW)/reports/clock_$$corner.txt; \
 	done
 
-picture: place
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW)/5_place.odb PICTURE_PNG=runs/place.png \
+# The committed picture is generated from the routed database by this target.
+picture: final
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(FLOW)/final.odb PICTURE_PNG=runs/layout.png \
 	  $(OPENROAD) -log $(LOGS)/picture.log flow/picture.tcl > /dev/null
 
 early: place

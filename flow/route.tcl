@@ -39,8 +39,13 @@ while {[check_antennas] && $rounds < 3} {
 check_antennas -report_file $reports_dir/route_antennas.txt
 stage_done antennas
 
+# The routed database is also saved before fill, under a name of its own, so that a failure from here on costs
+# no routing (make deletes the stage's own output when the stage fails).
+write_db $build_dir/8_route_unfilled.odb
+
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavor's rows take its own fillers, since the SLVT cells from timing repair sit on their own implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 stage_done fill
