@@ -8,7 +8,8 @@ path, the registers that carry it, the part of the core in which each of them
 is placed, and the layers and channels that its wires use. It applies from
 RTL freeze, with the outline of the tdi_lock specification, Floorplan. Its
 measured figures come from the placement of the commit d128f02 RTL, run P4.
-``flow/check_bus_plan.py`` holds a placed database to it.
+``flow/place.tcl`` gives the stations their placement regions before global
+placement, and ``flow/check_bus_plan.py`` holds a placed database to the plan.
 
 Positions are x coordinates in um from the west edge of the die. A register's
 position is the centre of its cell.
@@ -230,10 +231,12 @@ Only the select outputs (state, blocked and the 18-bit drain register for
 reads) leave the east zone, on M4 and M6 in the channel.
 
 The transition judge makes a similar trip in one cycle, from the command
-fields of rank 2 to the drain tracker and back into ``control_3``. It is the
-second worst setup path of run P4 (+39.2 ps, ``cmd_interface[5]`` to
-``control_3[13]``), so ranks 2 and 3 should stay in the east halves of their
-regions.
+fields of rank 2 to the drain tracker and back into ``control_3``. In run P4
+it was the second worst setup path (+39.2 ps, ``cmd_interface[5]`` to
+``control_3[13]``) with ``control_3[13]`` at 204 um, beside the drain
+tracker. Held to the tables section with the rest of rank 3, that register
+is at most 115 um from the west edge, and the path becomes the second worst
+of the placement (+23.5 ps). It is the path to watch in the later stages.
 
 Status path
 -----------
@@ -274,6 +277,66 @@ Rank Station      Registers                                    Width x (um)
 The 8 credit bits run in the channel on M4 and M6. The carry stays with the
 sum, and ``own_captured`` comes from egress in the east zone.
 
+Placement regions
+-----------------
+
+``flow/regions.tcl``, sourced by ``flow/place.tcl``, puts the registers of
+every station into a placement region before global placement. It finds the
+section edges from the macro columns and the registers as the check does, by
+clock gate or by name.
+
+Both placers of the flow keep every cell that is not a member out of a
+region, whatever its type. We tried an inclusive region first. Global
+placement still counted its rows as blocked for all other cells (its fixed
+area grew by 4,248 um2 for a region of 4,449 um2), and detailed placement
+never puts another cell on a region's rows. A region that covered its
+section would leave no room for the logic there, so each region is a comb of
+single rows. With the rows numbered from the south edge of the core, a row
+belongs to a region when its number modulo 12 is one of the region's lanes.
+The rows between the lanes stay free for the logic, the repair buffers and
+the clock tree, none of which joins a region, and a free row is never more
+than a few rows away.
+
+Global placement holds the members of a region to the bounding box of its
+rows and does not see the macros inside that box. A region therefore never
+spans a macro column, and each one lies in a single section of the core, or
+in one half of the east zone.
+
+============ ==================================================== ================= ===== ====
+Region       Registers                                            x (um)            Lanes Fill
+============ ==================================================== ================= ===== ====
+port_in      rank 1, credit output                                2.16 to 9.99      7     0.46
+status       status queue, grant                                  10.04 to 40.82    5     0.56
+rank_2       rank 2                                               40.88 to 82.24    6     0.41
+rank_3       rank 3                                               82.30 to 115.29   3     0.44
+rank_4       rank 4                                               115.34 to 156.76  6     0.45
+rank_5       rank 5, page copies, merge, west pair results,       156.82 to 180.58  3     0.48
+             credit sum
+rank_6       rank 6, east pair results                            180.63 to 222.05  6     0.46
+rank_7       rank 7                                               222.10 to 255.15  2     0.41
+rank_8       rank 8                                               255.20 to 288.31  2     0.39
+drain        egress record, drain record, drain registers         222.10 to 288.31  1     0.27
+port_out     rank 9, credit pin register                          288.36 to 296.19  7     0.47
+============ ==================================================== ================= ===== ====
+
+Lanes are counted out of 12, and the fill is the area of the registers over
+the row area of the region. The rows of the ways and of the slot pairs are in
+the central channel only, so the regions of ranks 2, 4 and 6 take half of
+the channel there. The regions of ranks 3 and 5 take a quarter of the rows of the
+tables section and of the slot gap, which have rows south of the tables and
+over the full height of the gap. The status
+queue takes 5 of 12 rows of the west zone and leaves the rest to its own
+logic, the configuration decode and the ingress logic.
+
+Every region lies inside the region that the tables above give its
+stations, so the check is unchanged. The payload ranks take one section
+each, in order from west to east. In the tables above the regions of
+neighbouring ranks overlap, and a first placement with a region for each
+rank over its full span (combs with different lanes where two ranks met)
+left 43 bits stepping west, 35 of them into rank 6 in the slot gap. With
+one section per rank no bit can step west. Ranks 7 and 8 share the east zone
+in the tables above and take its two halves here.
+
 Check
 -----
 
@@ -309,70 +372,75 @@ east-west wiring of 5 um or more that lies on each layer over the macros and
 in the channel. It reads detailed routes, or the guides of a global route
 when there are none. This report is not part of CI.
 
-Result on run P4
-----------------
+Results
+-------
 
-The check fails on the placement of the commit d128f02 RTL, run P4. The
-flow gives global placement no regions, so each station spreads around its
-stage and reaches into the regions of its neighbours.
+Run P4 placed the commit d128f02 RTL without regions, and the check failed
+16 rules. Each station spread around its stage into the regions of its
+neighbours:
 
-========================= ======= =======================================================
-Station                   Result  Registers outside the region (span in um)
-========================= ======= =======================================================
-payload rank 1            FAIL    185 of 656 (2.9 to 56.6)
-payload rank 2            FAIL    27 of 672 (3.0 to 99.8)
-payload rank 3            FAIL    332 of 673 (4.2 to 234.0)
-payload rank 4            FAIL    419 of 672 (5.2 to 228.1)
-payload rank 5            FAIL    48 of 672 (74.7 to 228.4)
-payload rank 6            FAIL    109 of 672 (82.3 to 245.5)
-payload rank 7            FAIL    397 of 673 (163.5 to 272.5)
-payload rank 8            FAIL    183 of 673 (167.0 to 291.4)
-payload rank 9            FAIL    539 of 663 (169.3 to 295.4)
-page, north copy          PASS    none (154.4 to 182.5)
-page, south copy          FAIL    6 of 41 (110.0 to 193.4)
-slot results, both pairs  PASS    none
-merge                     PASS    none
-blocked flags             PASS    none
-egress record             FAIL    50 of 66 (169.6 to 228.0)
-drain record              FAIL    5 of 11 (165.2 to 243.4)
-status queue              FAIL    2,175 of 2,175 (53.2 to 165.6)
-grant                     FAIL    1 of 1 (164.8)
-credit pin register       PASS    none
-credit sum                FAIL    18 of 18 (217.3 to 294.8)
-credit output             PASS    none
-========================= ======= =======================================================
+- Rank 1 reached 56.6 um, and two thirds of rank 9 lay 60 um or more from
+  the east edge of the die, against the 10 um of the port budgets.
+- Ranks 3 to 8 each had between 48 and 419 registers outside their regions,
+  and 10 bits stepped west between ranks.
+- The status queue sat between 53 and 166 um, with the stash in the west
+  zone in its place, and the grant, most of the egress record and five bits
+  of the drain record lay between 165 and 220 um.
+- The credit sum sat at the east end, so its west hop was about 215 um.
 
-The sections are where the plan puts them, and every station has its planned
-width. The median positions of ranks 1 to 9 are 5.5, 21.3, 75.7, 111.8,
-169.4, 174.3, 206.1, 227.1 and 231.4 um. They are in order, and all but those
-of ranks 7 and 9 lie in their regions, but 10 single bits step west between
-ranks (one into rank 3, three into rank 4, one into rank 6, one into rank 8
-and four into rank 9).
+The placement with the regions above passes all 46 rules. The medians of
+ranks 1 to 9 are now 4.4, 63.9, 99.8, 138.2, 169.4, 201.8, 235.5, 278.3 and
+293.0 um, about one section apart. The table compares run P4, the first
+placement with regions over the full spans of the tables above, and the
+placement with one section per rank. Each placement was also globally routed
+without a clock tree, with the layers of ``flow/groute.tcl``, and timed at SS
+with global-route parasitics and ideal clocks, before any repair.
 
-What does not follow the plan:
+=================================== =========== =============== ============
+Figure                              Run P4      Full spans      One section
+                                                                per rank
+=================================== =========== =============== ============
+bus plan rules failing              16          1 (43 bits      0
+                                                west)
+setup WNS at placement (ps)         +22.9       +24.6           +23.4
+setup TNS at placement (ps)         0           0               0
+HPWL after legalization (um)        578,600     830,523         771,378
+routability inflation               +0.9%       +129%           +70%
+global placement (s)                1,053       1,276           925
+global route overflow               0           not cleared     0
+global route wirelength (um)        827,452     -               1,077,885
+setup WNS after global route (ps)   -31.9       -               -137.0
+setup TNS after global route (ps)   -50.5       -               -1,281.9
+=================================== =========== =============== ============
 
-- Ranks 1 and 9 are not at their pins. Rank 1 reaches 56.6 um, and two
-  thirds of rank 9 lie 60 um or more from the east edge of the die, against
-  the 10 um of the port budgets.
-- Rank 7 lies mostly in the slot field, west of the east zone.
-- The status queue sits between 53 and 166 um, over the tables and the west
-  slot pair, and the stash fills the west zone in its place. The input
-  ``status_ready`` to the queue's ``used`` count is the worst setup path of
-  run P4 (+22.9 ps).
-- Most of the egress record, five bits of the drain record (``rec_valid``
-  and ``rec_retire`` among them) and the grant lie between 165 and 220 um,
-  away from both zones that the plan gives them.
-- The credit sum sits at the east end, with ``station_credit`` at 217 to
-  231 um and ``carry`` beside the east pins, so the west hop is about 215 um.
+The global route of the full-span placement still had overflow after 23 of
+its 50 extra iterations, and was stopped after 42 minutes. That of the
+placement with one section per rank cleared its overflow after 19.
 
-These are matters for the placement script, which has to give the stations,
-the queue and the port ranks their regions. This plan does not change it.
+The plan costs about a third more wire. Run P4 bunched ranks 5 to 9 between
+169 and 231 um, where the plan spreads them over the whole core, and the
+placer now inflates cells by 70% for routability without reaching its
+congestion target of 1.08. The worst paths after global routing are those
+from the page copies in the slot gap to the compares of the far slots
+(-137.0 ps, ``range.gen_slot[10].page[0]`` to the hit register of slot 15,
+and -130.3 ps to slot 5) and from the read data of slot 14 to its compare
+(-80.0 ps). The compare cells of the east pair spill from the half of the
+channel that rank 6 leaves free into the slot gap and the east zone.
+
+We also placed ranks 3 and 4 in the two halves of the tables section and
+ranks 5 and 6 in the two halves of the slot gap, so that the slot pair
+channels held only the result registers. That placement passed the check at
++18.0 ps, but its global route ended with an overflow of 505 (300 on M6)
+after 50 extra iterations and at -394.1 ps, so the plan keeps one section
+per rank.
 
 Not checked
 -----------
 
 - The split of the data bits between the bands and the layers of any bus are
   seen only in the routed report. No routed database has been checked yet.
+- The clock tree, routing and repair stages have not run on the placement
+  with regions. The global route above has no clock tree and no repair.
 - The position of the stash, which this plan moves out of the west zone, is
   not a bus station and is not checked.
 - The track counts of the cuts come from pin boxes before routing, and the

@@ -282,8 +282,13 @@ scan swap, so the core is 294.03 x 115.02 um and the die 298.35 x 119.34 um
 - The west zone holds ingress, configuration decode, the status queue with
   its grant register, and credit out. The east zone holds egress, the drain
   counters, the status record registers, credit in and retire.
-- Payload ranks 1 to 4 sit in the west zone, rank 5 in the central channel and
-  ranks 6 to 9 in the east zone.
+- Each payload rank is placed in one section of the core, in order from west
+  to east: rank 1 within 10 um of the west pins, ranks 2 to 6 under the ways,
+  the tables, the west slot pair, the slot gap and the east slot pair, ranks 7
+  and 8 in the two halves of the east zone and rank 9 within 10 um of the east
+  pins. Four ranks do not fit in the west zone beside the status queue, so the
+  first estimate of ranks 1 to 4 there was dropped. The regions are set in the
+  placement stage, as the tdi_lock bus plan gives them.
 - Pins are on the west and east edges only, on M4 and M6.
 
 Routing and power grid

@@ -38,10 +38,26 @@ foreach inst [$block getInsts] {
 set row_utilization [expr {$cell_area / $row_area}]
 set density [format %.2f [expr {$row_utilization + 0.10}]]
 
+# STATION REGIONS
+source $flow_dir/regions.tcl
+
 # GLOBAL PLACEMENT
 # The placer's congestion estimate stayed near 1.06 through 15 rounds while global routing of the same placement
 # ended without overflow, so congestion below 1.08 counts as met, which saves most of the routability rounds.
+#
+# The placer charges every placement blockage to the free area of each region, wherever the blockage lies, which
+# gave the port strips a negative target density (GPL-0302). The pin channel blockages are therefore lifted for
+# global placement and set again after it. The channels have no rows, so nothing can be placed there meanwhile.
+set channel_boxes {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBlockage_destroy $blockage
+}
 global_placement -timing_driven -routability_driven -density $density -routability_target_rc_metric 1.08
+foreach box $channel_boxes {
+  odb::dbBlockage_create $block {*}$box
+}
 stage_done global_placement
 
 # SCAN CHAINS
@@ -117,6 +133,9 @@ set summary [list \
   "setup_tns_ss_ps   [format %.1f [sta::total_negative_slack -max -corner SS]]" \
   "hold_wns_ff_ps    [format %.1f [sta::worst_slack -min -corner FF]]" \
   "hold_tns_ff_ps    [format %.1f [sta::total_negative_slack -min -corner FF]]" \
+  "" \
+  "regions" \
+  {*}$region_report \
   "" \
   "stage times (s)"]
 foreach entry $stage_times {
