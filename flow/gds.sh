@@ -21,7 +21,9 @@ done
 
 # STREAM
 cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
+# The stream script reads the cells that may stay empty from the environment.
+export GDS_ALLOW_EMPTY='fakeram.*'
 klayout -zz -rd design_name=tdi_lock -rd in_def="$flow/final.def" -rd in_files="$cells" -rd seal_file= \
   -rd out_file="$flow/final.gds" -rd tech_file="$flow/klayout.lyt" -rd layer_map= \
-  -rd allow_empty='fakeram.*' -r "$FLOW_HOME/util/def2stream.py"
+  -r "$FLOW_HOME/util/def2stream.py"
 test -s "$flow/final.gds"
