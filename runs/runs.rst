@@ -14,6 +14,14 @@ P1    4e7e2e9   earlier   placement   +1.1       0         -2.2       -        -
 P2    80d4052   740e33a   placement   +3.1       0         -2.3       -        -     8,698
 G2    80d4052   4d2f9c7   global rt.  -70.7      -25,395   -2.0       0        -     8,698
 P3    80d4052   4d2f9c7   placement   +21.9      0         -2.3       -        -     8,698
+S4    d128f02   b6ff186   synthesis   -          -         -          -        -     8,707
+P4    d128f02   b6ff186   placement   +22.9      0         -2.2       -        -     8,707
+G3    d128f02   de9f214   global rt.  -31.9      -51       -1.9       0        -     8,707
+T1-T5 80d4052   b6ff186   clock tree  -          -         -          -        -     8,698
+C1    d128f02   600bd50   clock tree  +12.4      0         -34.2      -        -     8,707
+G4    d128f02   d1156f1   global rt.  -133.5     -134      -19.9      0        -     8,707
+R1a   d128f02   8993556   det. route  -          -         -          -        8     8,707
+R1    d128f02   774e455   GDS         -145.9     -149      -31.4      0        8     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -23,6 +31,19 @@ P3    80d4052   4d2f9c7   placement   +21.9      0         -2.3       -        -
   congestion target and repair margin ("First placement at 1.0 GHz"). P1's scripts
   were not committed in the form that ran it.
 - G2: global routing of the P2 placement ("Global route check of the first placement").
+- S4, P4, G3: synthesis, placement and a global route check of the RTL with
+  the status record registers ("Status record registers").
+- T1 to T5: clock tree trials on the P3 placement, with no timing repair
+  ("Clock tree trials").
+- C1, G4, R1a, R1: the clock tree, global route and detailed route stages
+  on the P4 placement ("First clock tree and routing"). R1a's routing was
+  lost when fill failed; its DRC count is the router's last report. R1's
+  slack figures are the sign-off command's, with extracted parasitics.
+- P5a to P5c: placements with regions for the bus plan ("Placement regions
+  for the bus plan"); their figures are in that record.
+- The clock report was run once on the P4 placement, which has no tree, and
+  failed as it must (port register -7,315.7 ps from the mean, SRAM advance
+  -2,234.5 to 6,857.3 ps, insertion 7,790.7 ps at FF).
 
 Areas are standard cells of the synthesized netlist, without the SRAMs and
 before scan. S1 to S3 dropped assertions with ``chformal`` where the
