@@ -14,7 +14,7 @@ flat ASAP7 block at 1.0 GHz with 22 SRAM macros.
 The picture is the routed design of run R1: the ways and tables at the west
 end of the two macro bands, the 16 range slots along them, and the central
 channel between the bands. Run R1 took the RTL of commit d128f02 from
-synthesis to GDS with the flow of commit 774e455 (GDS stream fixed in the next commit). The runs are listed in
+synthesis to GDS with the flow of commit 774e455 and the GDS stream fix of commit ca35e19. The runs are listed in
 the runs table (runs/).
 
 ## Targets and results
