@@ -88,16 +88,17 @@ Check                                Result           Figure
 ==================================== ================ =====================
 size, structure, equiv, rtl,         pass
 crossings
-placement, grid, macros, power       pass
+placement, grid, macros, power       pass             124 mW
+ir                                   pass             1.61% VDD, 1.35% VSS
+gatesim                              pass             24 of 24
 parasitics, corners                  pass
 slack                                fail             setup -145.9 ps, hold
                                                       -31.4 ps at FF
 electrical                           fail             84 slew pins at SS
 lvs                                  fail             11 M2 shapes missing
 antenna                              not applicable   kit has no rules
-routing, ir, drc, clocks, sdc,       not finished
-constrained, exceptions, gatesim,
-goals
+routing, drc, clocks, sdc,           not finished
+constrained, exceptions, goals
 ==================================== ================ =====================
 
 The own checks on the final netlist and database all ran. The scan shift

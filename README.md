@@ -45,7 +45,9 @@ written yet.
 | LVS | ASAP7: no error beyond a stock block's | 11 M2 shapes of the database missing from the GDS | signoff lvs, R1 |
 | Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, R1 |
 | Placement, macros, grid, power | pass | pass | signoff layout group, R1 |
-| Static IR drop, DRC deck, clocks, SDC, gate simulation | pass | not finished | |
+| Static IR drop | at most 3% per rail | 1.61% VDD, 1.35% VSS at 124 mW, fed from the M9 pins (estimate, SRAMs at the limits' read powers) | signoff ir, R1 |
+| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, R1 |
+| Routing check, DRC deck, clocks, SDC, constrained, exceptions, goals | pass | not finished | |
 | Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, R1 |
 | Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, R1 |
 | Bus plan | placed design follows it | committed placement P5b: 46 of 46 rules; R1's placement P4: 30 of 46 | own check |
@@ -95,8 +97,8 @@ Open:
 - the 11 M2 shapes that the GDS stream drops;
 - port registers outside 30 ps at SS after routing (49) and the SRAM
   advance above 90 ps at FF on some macros;
-- the sign-off groups that did not finish (IR drop, DRC deck, clocks, SDC,
-  constrained, exceptions, gate simulation, goals) and a whole `signoff run`;
+- the sign-off checks that did not finish (routing, DRC deck, clocks, SDC,
+  constrained, exceptions, goals) and a whole `signoff run`;
 - routing of the placement with regions (P5b), whose global route before
   repair reads -137.0 ps against P4's -31.9 ps;
 - the hand-off views (LEF abstract, Liberty timing model);
