@@ -100,7 +100,9 @@ M6           675, 579 free of grid     447                484
 A cut through a slot pair therefore offers 2 x 579 + 596 + 447 = 2,201
 east-west tracks to the nets that cross it, and one through the ways, whose
 macros are 42 um tall, about 2,250. The free M6 comes from the power grid
-report of run P4.
+report of run P4. Since run R1 the two macros of a slot column stand 0.48 um
+apart, which narrows the slot pair channel to 27.64 um and takes 20 M4 and 15
+M6 tracks from that cut (2,166 in all).
 
 Counted from the pin boxes of run P4, 1,074 nets cross the way pin channel
 (x = 61.5 um), 1,558 the west slot pin channel (x = 136 um) and 1,327 the east

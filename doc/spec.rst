@@ -275,7 +275,9 @@ scan swap, so the core is 294.03 x 115.02 um and the die 298.35 x 119.34 um
    S  |      | way2 way3 | logic   | slot8..15 (2 high)  |           |
 
 - The macros sit in a north band and a south band, flush with the core edge,
-  one macro high (42 um, or 43.2 um for two 128x64 stacked).
+  one macro high (42 um, or 43.68 um for two 128x64 stacked 0.48 um apart).
+  Abutted stacks broke M4 spacing between the lowest pin of the upper macro
+  and the obstruction of the lower one (run R1).
 - Columns face in pairs across a pin channel of about 8 um, in orientations R0
   and MY only, with placement blockages in the channels. The macro pins are on
   M4.

@@ -14,7 +14,8 @@ UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 2.5
 ASPECT_TOLERANCE = 0.01
-BAND_DEPTH_UM = 43.2
+STACK_GAP_UM = 0.48            # between the two macros of a slot column
+BAND_DEPTH_UM = 43.2 + STACK_GAP_UM
 MACRO_COUNT = (18, 22)          # 12 to 16 range slots and six other tables
 ORIENTATIONS = {"R0", "MY"}
 PIN_LAYERS = {"M4", "M6"}
@@ -249,8 +250,9 @@ def judge(facts):
                 near = box[3] if side == "north" else box[1]
                 if abs(near - reach) > tolerance:
                     off_band.append(box)
-                reach = box[1] if side == "north" else box[3]
+                reach = box[1] - STACK_GAP_UM if side == "north" else box[3] + STACK_GAP_UM
                 tolerance = EDGE_TOLERANCE_UM
+            reach = reach + STACK_GAP_UM if side == "north" else reach - STACK_GAP_UM
             if abs(reach - edge) > BAND_DEPTH_UM + FLUSH_TOLERANCE_UM:
                 off_band.extend(boxes)
         checks.judge("macros flush with the core edge in their bands", not off_band,

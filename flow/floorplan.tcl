@@ -115,6 +115,9 @@ if {[llength $ways] != 4 || [llength $context] != 1 || [llength $stream] != 1 ||
 # MACRO BANDS
 # Columns face in pairs across a pin channel: the west column is mirrored (MY) so that its M4 pins, which sit on
 # the left edge in R0, look east into the channel. Slot columns hold two macros stacked.
+# Stacked macros stand 10 M4 tracks apart. Abutted, the lowest pin of the upper macro broke M4 spacing against
+# the obstruction of the lower one (run R1).
+set stack_gap [expr {10 * $m4_pitch}]
 set channel_width [expr {round(8.0 / $site_width) * $site_width}]
 set row_min_width 14.0
 set halo_x 2.0
@@ -163,7 +166,8 @@ set channels {}
 # A group starts at its outline position unless that leaves a gap too narrow for rows, which then closes, because
 # rows under 14 um beside a macro are removed and the gap would hold nothing.
 proc place_band {groups side} {
-  global core_lx core_ly core_uy scale channel_width row_min_width halo_x m4_pitch logic_gap placed_macros channels
+  global core_lx core_ly core_uy scale channel_width row_min_width halo_x m4_pitch stack_gap logic_gap placed_macros
+  global channels
   set previous_end $core_lx
   foreach group $groups {
     lassign $group sketch_x group_columns
@@ -196,11 +200,14 @@ proc place_band {groups side} {
         }
         place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation $orient -exact
         if {$side eq "south"} {
-          set y [expr {$y + $height}]
+          set y [expr {$y + $height + $stack_gap}]
+        } else {
+          set y [expr {$y - $stack_gap}]
         }
         lappend placed_macros [list $inst $side $orient]
       }
-      set reach [expr {$side eq "north" ? min($reach, $y) : max($reach, $y)}]
+      set column_end [expr {$side eq "north" ? $y + $stack_gap : $y - $stack_gap}]
+      set reach [expr {$side eq "north" ? min($reach, $column_end) : max($reach, $column_end)}]
       set column_x [expr {$column_x + [column_width $column]}]
       if {$orient eq "MY"} {
         set channel_lx $column_x

@@ -1,10 +1,14 @@
 include = "signoff/tdi_lock.limits.toml"
 design = "design.json"
 
+# A run on another database gives -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
