@@ -54,7 +54,9 @@ foreach blockage [$block getBlockages] {
   lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbBlockage_destroy $blockage
 }
-global_placement -timing_driven -routability_driven -density $density -routability_target_rc_metric 1.08
+# The routability rounds never reached their target (1.27 against 1.08) and, with the stacked slot macros 0.48 um
+# apart, ended in divergence (GPL-0307). Global routing judges congestion instead.
+global_placement -timing_driven -density $density
 foreach box $channel_boxes {
   odb::dbBlockage_create $block {*}$box
 }
