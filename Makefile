@@ -17,7 +17,7 @@ SIGNOFF := signoff run $(CONFIG) -j $(NUM_THREADS)
 run_openroad = @mkdir -p $(LOGS); echo "openroad $(2)"; \
   $(OPENROAD) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: synth floorplan pdn scan place cts groute route final gds clock-report picture early ci ci-flow bench model \
+.PHONY: synth floorplan pdn scan place cts groute route eco final gds views clock-report picture early ci ci-flow bench model \
   test-model xcheck scan-sim gate-latency gate-xcheck cell-mix bus-plan own-checks signoff FORCE
 .DELETE_ON_ERROR:
 
@@ -35,8 +35,9 @@ PLACE_INPUTS := flow/setup.tcl flow/place.tcl flow/regions.tcl flow/scan_stitch.
 CTS_INPUTS := flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) $(FLOW)/5_place.odb
 GROUTE_INPUTS := flow/setup.tcl flow/groute.tcl $(CONSTRAINTS) $(FLOW)/6_cts.odb
 ROUTE_INPUTS := flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(FLOW)/7_groute.odb
-FINAL_INPUTS := flow/setup.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/8_route.odb
-GDS_INPUTS := flow/gds.sh $(FLOW)/final.def
+ECO_INPUTS := flow/setup.tcl flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(FLOW)/8_route.odb
+FINAL_INPUTS := flow/setup.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco.odb
+GDS_INPUTS := flow/gds.sh $(FLOW)/final.odb
 
 # STAMPS
 $(STAMPS)/synth.sha: $(SYNTH_INPUTS) FORCE
@@ -63,6 +64,9 @@ $(STAMPS)/groute.sha: $(GROUTE_INPUTS) FORCE
 $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(ROUTE_INPUTS) $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
 
+$(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(ECO_INPUTS) $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
+
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS) $(SETTINGS)
 
@@ -78,6 +82,7 @@ place: $(FLOW)/5_place.odb
 cts: $(FLOW)/6_cts.odb
 groute: $(FLOW)/7_groute.odb
 route: $(FLOW)/8_route.odb
+eco: $(FLOW)/9_eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -108,12 +113,39 @@ $(FLOW)/8_route.odb: $(STAMPS)/route.sha
 	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(LOGS)/8_route.log flow/route.tcl > /dev/null || { tail -n 30 $(LOGS)/8_route.log; exit 1; }
 
+# The ECO stage repairs the routed database with extracted parasitics and routes the changed nets again.
+$(FLOW)/9_eco.odb: $(STAMPS)/eco.sha
+	$(call run_openroad,9_extract,flow/extract.tcl)
+	@for round in 1 2; do \
+	  echo "openroad flow/eco.tcl, round $$round, $(ROUTE_THREADS) threads"; \
+	  ECO_ROUND=$$round NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	    -log $(LOGS)/9_eco_$$round.log flow/eco.tcl > /dev/null || { tail -n 30 $(LOGS)/9_eco_$$round.log; exit 1; }; \
+	done
+
 # The final stage also writes the netlist, DEF and SPEF beside the database.
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(STAMPS)/final.sha
-	$(call run_openroad,9_final,flow/final.tcl)
+	$(call run_openroad,10_final,flow/final.tcl)
 
 $(FLOW)/final.gds: $(STAMPS)/gds.sha
-	bash flow/gds.sh > $(LOGS)/10_gds.log 2>&1 || { tail -n 30 $(LOGS)/10_gds.log; exit 1; }
+	bash flow/gds.sh > $(LOGS)/11_gds.log 2>&1 || { tail -n 30 $(LOGS)/11_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The abstract and one timing model per corner are written from the final database, one corner a session, and
+# collected with the other views.
+VIEWS := $(FLOW)/views
+
+views: $(FLOW)/final.odb $(FLOW)/final.gds
+	@mkdir -p $(VIEWS) $(LOGS)
+	@for corner in SS FF TT; do \
+	  echo "openroad flow/views.tcl, $$corner"; \
+	  FLOW_CORNERS=$$corner VIEWS_DB=$(FLOW)/final.odb VIEWS_SPEF=$(FLOW)/final.spef VIEWS_DIR=$(VIEWS) \
+	    $(OPENROAD) -log $(LOGS)/views_$$corner.log flow/views.tcl > /dev/null \
+	    || { tail -n 30 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW)/final.gds $(VIEWS)/tdi_lock.gds
+	cp $(FLOW)/final.v $(VIEWS)/tdi_lock.v
+	cp $(FLOW)/final.spef $(VIEWS)/tdi_lock.spef
+	cp $(CONSTRAINTS) $(VIEWS)/
 
 # CHECKS
 # Clock arrivals one corner at a time, after the tree and on the final database with its extracted parasitics.
@@ -184,7 +216,7 @@ own-checks: final
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
 # The sign-off command and the own checks both run, and either failing fails the target.
-signoff: gds
+signoff: gds views
 	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) --out build/signoff || status=1; \
 	exit $$status

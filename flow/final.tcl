@@ -1,22 +1,24 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_checkpoint $route_db
+read_checkpoint $build_dir/9_eco.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
+# OUTPUTS
+# The database and the DEF are written ahead of extraction, which takes the router's patches off the wires.
+write_db $final_db
+write_verilog $build_dir/final.v
+write_def $build_dir/final.def
+
 # EXTRACTION
 # The kit has one set of extraction rules, used at every corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-
-# OUTPUTS
-write_db $final_db
-write_verilog $build_dir/final.v
-write_def $build_dir/final.def
+read_spef $build_dir/final.spef
 
 # REPORTS
 set report [open $reports_dir/final.txt w]

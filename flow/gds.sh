@@ -1,14 +1,65 @@
 #!/bin/bash
-# Streams the final DEF to GDS with the kit's cell layouts. The SRAM abstracts have no layout in the kit, so
-# their cells stay empty in the GDS.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-flow="$root/build/flow"
+flow=$(cd "${FLOW_DIR:-$root/build/flow}" && pwd)
 platform="$FLOW_HOME/platforms/asap7"
 
+# STREAM DEF
+# klayout joins a wire run that ends in a stub shorter than half the wire width into one path, and the
+# joined path loses the end extension of the segment before the stub. Every routed shape of the database
+# is therefore written as its own rectangle or via, which klayout reads exactly.
+FLOW_DIR="$flow" openroad -python -exit /dev/stdin <<'PY'
+import os
+import odb
+
+flow = os.environ["FLOW_DIR"]
+db = odb.dbDatabase.create()
+odb.read_db(db, f"{flow}/final.odb")
+block = db.getChip().getBlock()
+
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None:
+        continue
+
+    # collect shapes
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                shapes.append((via.getBottomLayer(), x, y, via, None))
+            else:
+                box = shape.getBox()
+                shapes.append((shape.getTechLayer(), box.xMin(), box.yMin(), None, box))
+
+    # rewrite wire
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for layer, x, y, via, box in shapes:
+        encoder.newPath(layer, "ROUTED")
+        encoder.addPoint(x, y)
+        if box is not None:
+            encoder.addRect(0, 0, box.dx(), box.dy())
+        elif isinstance(via, odb.dbTechVia):
+            encoder.addTechVia(via)
+        else:
+            encoder.addVia(via)
+    encoder.end()
+
+if not odb.write_def(block, f"{flow}/stream.def"):
+    raise SystemExit("write_def failed")
+PY
+
 # TECHNOLOGY FILE
-# The LEF paths in the generated file count from the DEF's folder, so the DEF is read from build/flow.
+# The LEF paths in the generated file count from the DEF's folder, so the DEF must stay in the flow folder.
 lefs=("$platform/lef/asap7_tech_1x_201209.lef")
 for flavor in L SL; do
   lefs+=("$platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef")
@@ -21,9 +72,9 @@ done
 
 # STREAM
 cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
-# The stream script reads the cells that may stay empty from the environment.
+# The SRAM abstracts have no layout in the kit, so the stream script must let their cells stay empty.
 export GDS_ALLOW_EMPTY='fakeram.*'
-klayout -zz -rd design_name=tdi_lock -rd in_def="$flow/final.def" -rd in_files="$cells" -rd seal_file= \
+klayout -zz -rd design_name=tdi_lock -rd in_def="$flow/stream.def" -rd in_files="$cells" -rd seal_file= \
   -rd out_file="$flow/final.gds" -rd tech_file="$flow/klayout.lyt" -rd layer_map= \
   -r "$FLOW_HOME/util/def2stream.py"
 test -s "$flow/final.gds"

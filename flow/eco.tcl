@@ -1,0 +1,260 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# ROUNDS
+# A net that repair changes has no parasitics until it is routed and extracted again (EST-0027). In the ECO of
+# run R1, a hold buffer on the status_ready input met 12 fF of wire after routing and lost 111 ps of setup, so a
+# second round repairs with the parasitics of the first round's routing.
+set round $::env(ECO_ROUND)
+set eco_input [dict get [list 1 $route_db 2 $build_dir/9_eco_1.odb] $round]
+set eco_db [dict get [list 1 $build_dir/9_eco_1.odb 2 $build_dir/9_eco.odb] $round]
+
+read_checkpoint $eco_input
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+set stage_times {}
+
+proc stage_done {name} {
+  global stage_start stage_times
+  set now [clock seconds]
+  lappend stage_times [list $name [expr {$now - $stage_start}]]
+  set stage_start $now
+}
+
+proc timing_summary {} {
+  return [list \
+    [format %.1f [sta::worst_slack -max -corner SS]] \
+    [format %.1f [sta::total_negative_slack -max -corner SS]] \
+    [format %.1f [sta::worst_slack -min -corner FF]] \
+    [format %.1f [sta::total_negative_slack -min -corner FF]] \
+    [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
+# PARASITICS OF THE ROUTED WIRES
+# Repair starts from the parasitics of the input database, written by flow/extract.tcl for the routed database and
+# by the first round for its own.
+read_spef [file rootname $eco_input].spef
+set summary_before [timing_summary]
+stage_done read_parasitics
+
+# NET SIGNATURES
+# A net is routed again when its pins, their cells or their places differ after repair.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# The fillers come out so that new and resized cells find room. The same delay cells as in the global route
+# stage are freed for hold only.
+remove_fillers
+global_route -start_incremental
+
+# CLOCK SINKS
+# Two kinds of clock pins get a buffer of their own at their centre, which drives them alone. Sinks with more than
+# 60 ps of slew at SS get one because sign-off allows 60 ps at TT on a clock pin (run R1: seven page registers of
+# slot 10, 50 um from their leaf buffer, at 164 ps). Port registers that the clock reaches more than 30 ps ahead
+# of the register mean at SS get one for its delay, which brings them back towards the mean.
+proc buffer_clock_sinks {pins prefix} {
+  global block dbu
+  set by_net [dict create]
+  foreach pin $pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set count 0
+  dict for {net loads} $by_net {
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set x [expr {$x / [llength $loads] / $dbu}]
+    set y [expr {$y / [llength $loads] / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+      -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count
+    incr count
+  }
+  return $count
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend clock_pins $pin
+  }
+}
+
+set slow_sinks {}
+foreach pin $clock_pins {
+  if {[get_property $pin slew_max_rise] > 60.0} {
+    lappend slow_sinks $pin
+  }
+}
+set slow_sink_buffers [buffer_clock_sinks $slow_sinks eco_clock_slew]
+
+# The latest arrival over the corners is the one at SS.
+set arrivals [dict create]
+foreach pin $clock_pins {
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+set data_inputs [get_ports {req_in_valid req_in_data[*] status_ready credit_in[*] retire_in[*]}]
+set data_outputs [get_ports {req_out_valid req_out_data[*] status_valid status_data[*] credit_out[*]}]
+set port_cells {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend port_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set early_pins {}
+foreach name [lsort -unique $port_cells] {
+  if {[dict exists $arrivals $name] && [dict get $arrivals $name] < $register_mean - 30.0} {
+    set pin [get_pins $name/CLK]
+    if {[lsearch -exact $slow_sinks $pin] < 0} {
+      lappend early_pins $pin
+    }
+  }
+}
+set early_port_buffers [buffer_clock_sinks $early_pins eco_clock_port]
+
+repair_design
+repair_timing -setup -setup_margin 5
+
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+stage_done repair
+
+# LEGALIZATION
+# Cells that repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+stage_done legalization
+
+# ROUTES OF CHANGED NETS
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed_nets
+}
+global_route -end_incremental -congestion_report_file $reports_dir/eco_${round}_congestion.rpt
+stage_done global_route
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports_dir/eco_${round}_drc.rpt -drc_report_iter_step 10 -verbose 1
+stage_done detailed_route
+
+# FILL
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+stage_done fill
+
+write_db $eco_db
+
+# REPORTS
+# The figures after the ECO come from a fresh extraction, after the database is written, since extraction takes
+# the router's patches off the wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file rootname $eco_db].spef
+read_spef [file rootname $eco_db].spef
+set summary_after [timing_summary]
+
+set drc_count 0
+set drc_file [open $reports_dir/eco_${round}_drc.rpt]
+while {[gets $drc_file line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr drc_count
+  }
+}
+close $drc_file
+
+set report [open $reports_dir/eco_$round.txt w]
+puts $report [format "%-22s %12s %12s" figure before after]
+foreach label {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps hold_tns_ff_ps max_slew_pins max_cap_pins} \
+  before $summary_before after $summary_after {
+  puts $report [format "%-22s %12s %12s" $label $before $after]
+}
+puts $report ""
+puts $report "clock_slew_sinks  [llength $slow_sinks] on $slow_sink_buffers buffers"
+puts $report "early_port_regs   [llength $early_pins] on $early_port_buffers buffers"
+puts $report "changed_nets      $changed_nets"
+puts $report "drc_violations    $drc_count"
+puts $report ""
+puts $report "stage times (s)"
+foreach entry $stage_times {
+  puts $report [format "  %-20s %6d" {*}$entry]
+}
+puts $report ""
+puts $report "setup at SS"
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 20 -sort_by_slack] {
+  puts $report [format "  %9.1f  %-60s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+puts $report ""
+puts $report "hold at FF"
+foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 20 -sort_by_slack] {
+  puts $report [format "  %9.1f  %-60s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
