@@ -54,9 +54,10 @@ foreach blockage [$block getBlockages] {
   lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   odb::dbBlockage_destroy $blockage
 }
-# The routability rounds never reached their target (1.27 against 1.08) and, with the stacked slot macros 0.48 um
-# apart, ended in divergence (GPL-0307). Global routing judges congestion instead.
-global_placement -timing_driven -density $density
+# With the stacked slot macros 0.48 um apart, the placer diverged at iteration 660 with the default step limit
+# (GPL-0307), so the density penalty grows more slowly.
+global_placement -timing_driven -routability_driven -density $density -routability_target_rc_metric 1.08 \
+  -max_phi_coef 1.03
 foreach box $channel_boxes {
   odb::dbBlockage_create $block {*}$box
 }
@@ -86,9 +87,10 @@ set_case_analysis 0 [get_ports scan_en]
 stage_done repair_design
 
 # Repair buffers on the nets to the SRAM pins can land in a pin channel, 40 um from the nearest row, beyond the
-# legalizer's default reach.
+# legalizer's default reach. The first legalization reaches further still, because a status queue register was
+# left more than 60 um from a free site of its region (DPL-0017) after the routability rounds.
 set displacement {60 60}
-detailed_placement -max_displacement $displacement
+detailed_placement -max_displacement {150 150}
 stage_done detailed_placement
 
 # SETUP REPAIR
