@@ -17,6 +17,7 @@ flow = os.environ["FLOW_DIR"]
 db = odb.dbDatabase.create()
 odb.read_db(db, f"{flow}/final.odb")
 block = db.getChip().getBlock()
+RECT_OPCODE = 14
 
 for net in block.getNets():
     wire = net.getWire()
@@ -25,12 +26,15 @@ for net in block.getNets():
 
     # collect shapes
     shapes = []
+    points = {}
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
     item = odb.dbWirePathShape()
     while paths.getNextPath(path):
+        points[path.junction_id] = (path.point.x(), path.point.y(), path.layer)
         while paths.getNextShape(item):
+            points[item.junction_id] = (item.point.x(), item.point.y(), item.layer)
             shape = item.shape
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
@@ -39,6 +43,18 @@ for net in block.getNets():
             else:
                 box = shape.getBox()
                 shapes.append((shape.getTechLayer(), box.xMin(), box.yMin(), None, box))
+
+    # The path iterator leaves out the router's patches. Each is a RECT entry, with three operands after it, that
+    # counts from the point before it and lies on that point's layer.
+    point = None
+    for index in range(wire.length()):
+        if index in points:
+            point = points[index]
+        if wire.getOpcode(index) & 0x1f == RECT_OPCODE:
+            x, y, layer = point
+            box = odb.Rect(x + wire.getData(index), y + wire.getData(index + 1),
+                           x + wire.getData(index + 2), y + wire.getData(index + 3))
+            shapes.append((layer, box.xMin(), box.yMin(), None, box))
 
     # rewrite wire
     encoder = odb.dbWireEncoder()
