@@ -104,3 +104,31 @@ Hold WNS at FF                  -35.0     -2.8      +1.9
 Slew pins over the limit        84        8         3
 Router markers                  8         8         8
 =============================== ========= ========= =========
+
+Sign-off of E2
+--------------
+
+The final stage and the GDS stream of this commit series were run on E2's
+database, and ``signoff run`` then ran whole on it (``-D flow=`` the E2
+folder, 8 cores, 37 minutes). The verdict was FAIL with 21 groups passed:
+
+- slack passes in both modes at SS, TT and FF: setup +5.3 ps at SS (the
+  egress clock gate enable), hold +0.4 ps at FF (``req_in_data[292]`` to
+  ``data_1[292]``);
+- clocks pass: port registers within 32.7 ps of the mean at SS against 50,
+  clock pin slew at most 42.2 ps at TT;
+- sdc, constrained, goals and lock pass, and so do the function, logic and
+  layout groups; power 124 mW, IR drop 1.61% on VDD and 1.36% on VSS
+  (estimates, the SRAMs at their read powers);
+- electrical: 3 pins over 320 ps of slew at SS (worst ``data_5[127]/D``,
+  395.2 ps), none at TT or FF;
+- routing: R1's 8 seam markers;
+- lvs and drc: that GDS was streamed with the first shape rewrite, which
+  lost every patch (89,520 shapes). A stream with the patches kept passes
+  lvs whole, gds/wires included;
+- record: no runs/signoff.csv yet.
+
+The own checks on E2's netlist and database pass (scan shift through 8
+chains, latency 9, four-state reset, 82,466 cells with 0.32% SLVT), except
+the clock report: 2 port registers 30 to 32.7 ps from the mean at SS, and
+SRAM advance up to 93.7 ps at FF against the specification's 90.

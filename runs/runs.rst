@@ -22,6 +22,10 @@ C1    d128f02   600bd50   clock tree  +12.4      0         -34.2      -        -
 G4    d128f02   d1156f1   global rt.  -133.5     -134      -19.9      0        -     8,707
 R1a   d128f02   8993556   det. route  -          -         -          -        8     8,707
 R1    d128f02   774e455   GDS         -145.9     -149      -31.4      0        8     8,707
+E1    d128f02   32bf353   ECO round 1 -111.4     -4,153    -2.8       -        8     8,707
+E2    d128f02   32bf353   GDS         +5.3       0         +0.4       -        8     8,707
+P6    d128f02   c36fb68   global rt.  +21.9      0         -3.4       stopped  -     8,707
+P7    d128f02   444defe   placement   +24.1      0         -2.1       -        -     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -39,6 +43,12 @@ R1    d128f02   774e455   GDS         -145.9     -149      -31.4      0        8
   on the P4 placement ("First clock tree and routing"). R1a's routing was
   lost when fill failed; its DRC count is the router's last report. R1's
   slack figures are the sign-off command's, with extracted parasitics.
+- E1 and E2: the two rounds of the post-route ECO on R1's routed database
+  ("Post-route ECO"). E1's figures are the stage's own extraction; E2's slack
+  figures are the sign-off command's, from the first whole ``signoff run``.
+- P6 and P7: placements of the floorplan with the slot stacks 0.48 um apart
+  ("Placement with the stacks apart"). P6's global route was stopped after
+  100 minutes in maze routing, so its slack is the placement stage's.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

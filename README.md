@@ -11,50 +11,54 @@ flat ASAP7 block at 1.0 GHz with 22 SRAM macros.
 
 ![Routed tdi_lock](runs/layout.png)
 
-The picture is the routed design of run R1: the ways and tables at the west
+The picture is the routed design of run E2: the ways and tables at the west
 end of the two macro bands, the 16 range slots along them, and the central
-channel between the bands. Run R1 took the RTL of commit d128f02 from
-synthesis to GDS with the flow of commit 774e455 and the GDS stream fix of commit ca35e19. The runs are listed in
-the runs table (runs/).
+channel between the bands. E2 is run R1 (RTL of commit d128f02, placement P4,
+routed with the flow of commit 774e455) repaired by the two rounds of the
+post-route ECO stage of commit 32bf353. The runs are listed in the runs table
+(runs/).
 
 ## Targets and results
 
-The block is **not signed off**. Run R1 reached a routed GDS. The sign-off
-command ran on it group by group (`signoff run --only`); the timing, layout,
-logic and deck groups that finished are in the table, and the rest did not
-finish in the session that made R1. Every miss and every unfinished check is
-listed in signoff/pending. The post-route ECO that the misses call for is not
-written yet.
+The block is **not signed off**. The first whole `signoff run` ran on E2 and
+gave FAIL, with 21 groups passed, timing among them. What failed is listed
+in signoff/pending. E2 is of the placement before the bus plan regions and
+before the slot stacks stood apart, so `make` from this commit builds another
+layout (run R2, not yet routed).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 512 Gb/s | 512 Gb/s | bench workload, commit e8712b6 |
-| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | bench; own netlist check on R1 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, commit e8712b6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, commit e8712b6 |
-| Setup at SS, extracted | met | -145.9 ps on 2 of 27,709 endpoints (func) | signoff slack, R1 |
-| Hold at SS, TT and FF, extracted | met | -31.4 ps at FF on 80 endpoints, -8.6 ps at SS, in both modes | signoff slack, R1 |
-| Slew | Liberty and SDC limits | 84 pins over 320 ps at SS | signoff electrical, R1 |
-| Clock tree (own targets) | FF insertion at most 300 ps, SRAM advance 45 to 90 ps at FF, port registers within 30 ps | 269.8 ps; 55.2 to 93.4 ps; 1 port register outside at FF, 49 at SS | own clock report, R1 (estimate) |
-| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 82,022 routed standard cells | S4, R1 |
-| SLVT share | at most 35% | 0.26% of cells | own cell mix, R1 |
-| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.85% routed | S4, R1 |
+| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E2 |
+| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E2 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, E2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, E2 |
+| Setup at SS, extracted | met | +5.3 ps (func), +5,416.6 ps (shift) | signoff slack, E2 |
+| Hold at SS, TT and FF, extracted | met | +0.4 ps at FF, +9.3 ps at SS, both modes | signoff slack, E2 |
+| Clocks (sign-off) | port registers within 50 ps of the mean, clock pin slew at most 60 ps at TT | 32.7 ps at SS; 42.2 ps | signoff clocks, E2 |
+| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | 55.5 to 93.7 ps; 2 port registers at up to 32.7 ps at SS, none at FF | own clock report, E2 (estimate) |
+| Slew and capacitance | Liberty and SDC limits | 3 pins over 320 ps at SS, none at TT and FF; capacitance met | signoff electrical, E2 |
+| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 82,466 placed | signoff size and placement, E2 |
+| SLVT share | at most 35% | 0.32% of cells | own cell mix, E2 |
+| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.98% routed | S4, E2 |
 | Global route overflow | none | 0 | G4 |
-| Router markers | none | 8 (M4 spacing at stacked macro seams) | R1 |
-| Antennas | none | kit has no rules (N/A) | signoff antenna, R1 |
-| LVS | ASAP7: no error beyond a stock block's | 11 M2 shapes of the database missing from the GDS | signoff lvs, R1 |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, R1 |
-| Placement, macros, grid, power | pass | pass | signoff layout group, R1 |
-| Static IR drop | at most 3% per rail | 1.61% VDD, 1.35% VSS at 124 mW, fed from the M9 pins (estimate, SRAMs at the limits' read powers) | signoff ir, R1 |
-| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, R1 |
-| Routing check, DRC deck, clocks, SDC, constrained, exceptions, goals | pass | not finished | |
-| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, R1 |
-| Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, R1 |
-| Bus plan | placed design follows it | committed placement P5b: 46 of 46 rules; R1's placement P4: 30 of 46 | own check |
-
+| Routing check | no marker | 8 (M4 spacing at the stacked macro seams of R1's floorplan) | signoff routing, E2 |
+| Antennas | none | kit has no rules (N/A) | signoff antenna, E2 |
+| LVS | ASAP7: no error beyond a stock block's | pass with the stream of commit 3edf732 | signoff lvs, E2 |
+| DRC deck | ASAP7: no class of error beyond a stock block's | open, see below | signoff drc, E2 |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E2 |
+| Placement, macros, grid | pass | pass | signoff layout group, E2 |
+| Power | from the workload | 124 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E2 |
+| Static IR drop | at most 3% per rail | 1.61% VDD, 1.36% VSS, fed from the M9 pins (estimate) | signoff ir, E2 |
+| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E2 |
+| SDC, constrained, exceptions | pass | pass | signoff, E2 |
+| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E2 |
+| Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, E2 |
+| Bus plan | placed design follows it | committed placement P7: 46 of 46 rules; E2's placement P4: 30 of 46 | own check |
 
 Figures that rest on the SRAM views are estimates, because the SRAM Liberty is
-typical-only and is derated by 10% at every corner.
+typical-only and is derated by 10% at every corner. The DRC deck of E2 ran on
+a GDS that had lost the router's patches, and its rerun on the fixed stream is
+in signoff/pending until it completes.
 
 ## RTL freeze
 
@@ -84,30 +88,40 @@ Closed:
   registers");
 - the flow from synthesis to GDS: scan swap and stitch, clock tree with the
   SRAM taps and the port-register branches, global route with repair and a
-  full reroute, detailed route, fill, extraction and GDS stream;
+  full reroute, detailed route, fill, a post-route ECO in two rounds on
+  extracted parasitics, extraction and a GDS stream that keeps every routed
+  shape;
+- timing on a routed database: setup, hold, slew of clock pins and port
+  register skew pass the sign-off command on E2 (run record "Post-route ECO");
+- the hand-off views (`make views`): GDS, LEF abstract, one Liberty model per
+  corner, netlist, SPEF and the two SDCs;
 - the own checks: clock report, scan shift simulation, latency and
   four-state check on a netlist, cell mix and outline, bus plan and
   floorplan checks, each seen to fail on a bad input;
-- the bus plan, placement regions that follow it (run P5b), and its check in
+- the bus plan, placement regions that follow it (run P7), and its check in
   CI.
 
 Open:
-- the post-route ECO for the setup, hold and slew misses above;
-- a gap between the stacked range slot macros, for the 8 router markers;
-- the 11 M2 shapes that the GDS stream drops;
-- port registers outside 30 ps at SS after routing (49) and the SRAM
-  advance above 90 ps at FF on some macros;
-- the sign-off checks that did not finish (routing, DRC deck, clocks, SDC,
-  constrained, exceptions, goals) and a whole `signoff run`;
-- routing of the placement with regions (P5b), whose global route before
-  repair reads -137.0 ps against P4's -31.9 ps;
-- the hand-off views (LEF abstract, Liberty timing model);
+- routing of the committed layout (run R2: the slot stacks 0.48 um apart,
+  placement P7), which is the one that clears the 8 seam markers; its global
+  route stage was running when these figures were taken;
+- the DRC deck on the fixed GDS stream;
+- 3 slew pins at SS on E2;
+- the SRAM advance above 90 ps at FF on one macro, and 2 port registers just
+  outside the own 30 ps window at SS;
+- runs/signoff.csv for the record check, from a `--record` run of R2;
 - the cell count, about 1.5 times the plan's estimate, with `RANGE_SLOTS`
   kept at 16.
 
 Known weaknesses:
-- the routed run R1 is of the P4 placement; the committed placement stage
-  now sets regions, so a rebuild from this commit gives another layout;
+- the figures above are of E2, whose placement (P4) predates the bus plan
+  regions; a rebuild from this commit gives another layout;
+- the ECO stage's repair sees no wire on the nets it creates, which is why
+  it runs twice; the second round can still leave such a net unseen;
+- the hand-off SDCs source the sign-off command's clock arrival helper by
+  its installed path, so they cannot be read where it is absent;
+- the Liberty models have one clock-to-output value per corner, from the late
+  path, so hold at the top is optimistic by an estimated 30 ps at FF;
 - the clock tree stage still frees `scan_en` for its own hold repair, which
   stalls on the scan enables (the global route stage does not);
 - the assertions in the drain tracker fire when an RTL simulation starts
@@ -115,7 +129,7 @@ Known weaknesses:
 - the netlist latency check copies the bench's inputs to the netlist every
   50 ps, because Verilator 5.046 did not always re-evaluate logic behind an
   input written through the bench's interface;
-- CI takes about 40 minutes, over the 20 that it aims at;
+- CI takes about 30 minutes, over the 20 that it aims at;
 - the bench drives its inputs a tenth of a period after the falling edge;
   the Python reference model does not model the late reset release; the
   bench can drop a waiting directed expectation at a reset without a
@@ -133,17 +147,19 @@ Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts in
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
 | `make ci` | model tests, the four-state reset check, sign-off function checks, the flow through placement, the floorplan check and `signoff run --early` |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
-| `make synth floorplan pdn scan place cts groute route final gds` | flow stages, each saving a checkpoint in build/flow |
-| `make signoff` | the whole flow to GDS, then the own checks and the full `signoff run` (hours) |
+| `make synth floorplan pdn scan place cts groute route eco final gds` | flow stages, each saving a checkpoint in build/flow |
+| `make views` | the hand-off views in build/flow/views |
+| `make signoff` | the whole flow to GDS and the views, then the own checks and the full `signoff run` (hours) |
 | `make own-checks` | clock report, scan shift simulation, latency and four-state check on the final netlist, cell mix and outline, bus plan |
 | `make picture` | the layout picture in runs/ from the routed database |
 | `make model` | the Murphi models (outside CI) |
 | `make test-model` | the Python tests: reference model, floorplan and bus plan checks' bad inputs |
 | `make xcheck` | the four-state reset check on the RTL |
 
-Each stage is redone when the content of its inputs changes, whatever their
-dates. `NUM_THREADS` (default 4) and `ROUTE_THREADS` (default 12, detailed
-routing only) are pinned so that runs repeat.
+`signoff run signoff/tdi_lock.toml -D flow=FOLDER` judges the final database,
+netlist and GDS of another flow folder. Each stage is redone when the content
+of its inputs changes, whatever their dates. `NUM_THREADS` (default 4) and `ROUTE_THREADS` (default 14, detailed
+routing and the ECO) are pinned so that runs repeat.
 
 ## Layout of the repository
 
