@@ -78,8 +78,9 @@ global_route -start_incremental
 # CLOCK SINKS
 # Two kinds of clock pins get a buffer of their own at their centre, which drives them alone. Sinks with more than
 # 60 ps of slew at SS get one because sign-off allows 60 ps at TT on a clock pin (run R1: seven page registers of
-# slot 10, 50 um from their leaf buffer, at 164 ps). Port registers that the clock reaches more than 30 ps ahead
-# of the register mean at SS get one for its delay, which brings them back towards the mean.
+# slot 10, 50 um from their leaf buffer, at 164 ps). Port registers that the clock reaches more than 25 ps ahead
+# of the register mean at SS get one for its delay, which brings them back towards the mean. The window is 5 ps
+# inside the specification's 30, which E2 missed by 2.7 ps after routing.
 proc buffer_clock_sinks {pins prefix} {
   global block dbu
   set by_net [dict create]
@@ -142,7 +143,7 @@ foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
 }
 set early_pins {}
 foreach name [lsort -unique $port_cells] {
-  if {[dict exists $arrivals $name] && [dict get $arrivals $name] < $register_mean - 30.0} {
+  if {[dict exists $arrivals $name] && [dict get $arrivals $name] < $register_mean - 25.0} {
     set pin [get_pins $name/CLK]
     if {[lsearch -exact $slow_sinks $pin] < 0} {
       lappend early_pins $pin
