@@ -8,8 +8,10 @@ path, the registers that carry it, the part of the core in which each of them
 is placed, and the layers and channels that its wires use. It applies from
 RTL freeze, with the outline of the tdi_lock specification, Floorplan. Its
 measured figures come from the placement of the commit d128f02 RTL, run P4.
-``flow/place.tcl`` gives the stations their placement regions before global
-placement, and ``flow/check_bus_plan.py`` holds a placed database to the plan.
+``flow/check_bus_plan.py`` holds a placed database to the plan. The placement
+stage does not set the regions below at present (see Placement regions), so
+the placed design breaks 16 of the rules, and the miss stands in
+signoff/pending.
 
 Positions are x coordinates in um from the west edge of the die. A register's
 position is the centre of its cell.
@@ -282,10 +284,14 @@ sum, and ``own_captured`` comes from egress in the east zone.
 Placement regions
 -----------------
 
-``flow/regions.tcl``, sourced by ``flow/place.tcl``, puts the registers of
-every station into a placement region before global placement. It finds the
-section edges from the macro columns and the registers as the check does, by
-clock gate or by name.
+From commit c150826 to commit 444defe, a regions script sourced by
+``flow/place.tcl`` put the registers of every station into a placement region
+before global placement. It found the section edges from the macro columns
+and the registers as the check does, by clock gate or by name. The script
+was taken out of the flow when no placement with it finished global routing
+on the floorplan with the slot stacks 0.48 um apart (runs P6, P7 and P7b,
+record "Placement with the stacks apart"). The regions below are what it
+set, and what a placement that follows the plan must meet.
 
 Both placers of the flow keep every cell that is not a member out of a
 region, whatever its type. We tried an inclusive region first. Global
@@ -441,8 +447,9 @@ Not checked
 
 - The split of the data bits between the bands and the layers of any bus are
   seen only in the routed report. No routed database has been checked yet.
-- The clock tree, routing and repair stages have not run on the placement
-  with regions. The global route above has no clock tree and no repair.
+- No placement with regions has been routed. P7 and P7b went through the
+  clock tree stage, and their global route stage had not finished after 80
+  minutes, where that of the placement without regions takes 24.
 - The position of the stash, which this plan moves out of the west zone, is
   not a bus station and is not checked.
 - The track counts of the cuts come from pin boxes before routing, and the

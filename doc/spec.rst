@@ -289,8 +289,10 @@ scan swap, so the core is 294.03 x 115.02 um and the die 298.35 x 119.34 um
   the tables, the west slot pair, the slot gap and the east slot pair, ranks 7
   and 8 in the two halves of the east zone and rank 9 within 10 um of the east
   pins. Four ranks do not fit in the west zone beside the status queue, so the
-  first estimate of ranks 1 to 4 there was dropped. The regions are set in the
-  placement stage, as the tdi_lock bus plan gives them.
+  first estimate of ranks 1 to 4 there was dropped. The placement stage does
+  not set these regions at present, because no placement with them finished
+  global routing after the stacks moved apart (tdi_lock bus plan, Placement
+  regions), so the placed design misses part of this rule.
 - Pins are on the west and east edges only, on M4 and M6.
 
 Routing and power grid

@@ -38,29 +38,10 @@ foreach inst [$block getInsts] {
 set row_utilization [expr {$cell_area / $row_area}]
 set density [format %.2f [expr {$row_utilization + 0.10}]]
 
-# STATION REGIONS
-source $flow_dir/regions.tcl
-
 # GLOBAL PLACEMENT
 # The placer's congestion estimate stayed near 1.06 through 15 rounds while global routing of the same placement
 # ended without overflow, so congestion below 1.08 counts as met, which saves most of the routability rounds.
-#
-# The placer charges every placement blockage to the free area of each region, wherever the blockage lies, which
-# gave the port strips a negative target density (GPL-0302). The pin channel blockages are therefore lifted for
-# global placement and set again after it. The channels have no rows, so nothing can be placed there meanwhile.
-set channel_boxes {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend channel_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  odb::dbBlockage_destroy $blockage
-}
-# With the stacked slot macros 0.48 um apart, the placer diverged at iteration 660 with the default step limit
-# (GPL-0307), so the density penalty grows more slowly.
-global_placement -timing_driven -routability_driven -density $density -routability_target_rc_metric 1.08 \
-  -max_phi_coef 1.03
-foreach box $channel_boxes {
-  odb::dbBlockage_create $block {*}$box
-}
+global_placement -timing_driven -routability_driven -density $density -routability_target_rc_metric 1.08
 stage_done global_placement
 
 # SCAN CHAINS
@@ -87,10 +68,9 @@ set_case_analysis 0 [get_ports scan_en]
 stage_done repair_design
 
 # Repair buffers on the nets to the SRAM pins can land in a pin channel, 40 um from the nearest row, beyond the
-# legalizer's default reach. The first legalization reaches further still, because a status queue register was
-# left more than 60 um from a free site of its region (DPL-0017) after the routability rounds.
+# legalizer's default reach.
 set displacement {60 60}
-detailed_placement -max_displacement {150 150}
+detailed_placement -max_displacement $displacement
 stage_done detailed_placement
 
 # SETUP REPAIR
@@ -137,9 +117,6 @@ set summary [list \
   "setup_tns_ss_ps   [format %.1f [sta::total_negative_slack -max -corner SS]]" \
   "hold_wns_ff_ps    [format %.1f [sta::worst_slack -min -corner FF]]" \
   "hold_tns_ff_ps    [format %.1f [sta::total_negative_slack -min -corner FF]]" \
-  "" \
-  "regions" \
-  {*}$region_report \
   "" \
   "stage times (s)"]
 foreach entry $stage_times {
