@@ -25,7 +25,12 @@ R1    d128f02   774e455   GDS         -145.9     -149      -31.4      0        8
 E1    d128f02   32bf353   ECO round 1 -111.4     -4,153    -2.8       -        8     8,707
 E2    d128f02   32bf353   GDS         +5.3       0         +0.4       -        8     8,707
 P6    d128f02   c36fb68   global rt.  +21.9      0         -3.4       stopped  -     8,707
-P7    d128f02   444defe   placement   +24.1      0         -2.1       -        -     8,707
+P7    d128f02   5d32030   global rt.  -44.7      -         met        stopped  -     8,707
+P7b   d128f02   5d32030   global rt.  -118.8     -         met        stopped  -     8,707
+P8    d128f02   1f61db0   placement   +27.2      0         -2.2       -        -     8,707
+G5    d128f02   1f61db0   global rt.  -6.7       -7        -11.0      0        -     8,707
+R2    d128f02   1f61db0   det. route  -19.5      -948      -9.1       -        0     8,707
+E3    d128f02   1f61db0   ECO round 1 failed     -         -          -        -     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -49,6 +54,13 @@ P7    d128f02   444defe   placement   +24.1      0         -2.1       -        -
 - P6 and P7: placements of the floorplan with the slot stacks 0.48 um apart
   ("Placement with the stacks apart"). P6's global route was stopped after
   100 minutes in maze routing, so its slack is the placement stage's.
+- P7 and P7b were rebuilt from a clean folder and stopped in their global
+  route stage after 80 minutes. Their slack is the clock tree stage's; P7b
+  ran from a work tree with its one change. P8, G5, R2 and E3: the placement
+  stage without regions on the same floorplan, its global and detailed
+  route, and the first ECO round, which stopped in detailed routing (all in
+  "Placement with the stacks apart"). R2's slack is the first line of the
+  ECO stage's repair tables.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

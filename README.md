@@ -22,9 +22,11 @@ post-route ECO stage of commit 32bf353. The runs are listed in the runs table
 
 The block is **not signed off**. The first whole `signoff run` ran on E2 and
 gave FAIL, with 21 groups passed, timing among them. What failed is listed
-in signoff/pending. E2 is of the placement before the bus plan regions and
-before the slot stacks stood apart, so `make` from this commit builds another
-layout (run R2, not yet routed).
+in signoff/pending. E2 is of R1's floorplan, before the slot stacks stood
+apart. `make` from commit 1f61db0 on builds another layout, run R2 (placement
+P8, stacks 0.48 um apart), which routes with no router marker but whose ECO
+stage stops in detailed routing (DRT-1231), so `make` does not reach the GDS
+at this commit and R2 has no figures from the sign-off command.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,8 +42,8 @@ layout (run R2, not yet routed).
 | Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 82,466 placed | signoff size and placement, E2 |
 | SLVT share | at most 35% | 0.32% of cells | own cell mix, E2 |
 | Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.98% routed | S4, E2 |
-| Global route overflow | none | 0 | G4 |
-| Routing check | no marker | 8 (M4 spacing at the stacked macro seams of R1's floorplan) | signoff routing, E2 |
+| Global route overflow | none | 0; 0 | G4; G5 (R2's placement) |
+| Routing check | no marker | 8 (M4 spacing at the stacked macro seams of R1's floorplan); the router's own count on R2 is 0 | signoff routing, E2; route stage report, R2 |
 | Antennas | none | kit has no rules (N/A) | signoff antenna, E2 |
 | LVS | ASAP7: no error beyond a stock block's | pass with the stream of commit 3edf732 | signoff lvs, E2 |
 | DRC deck | ASAP7: no class of error beyond a stock block's | open, see below | signoff drc, E2 |
@@ -53,7 +55,7 @@ layout (run R2, not yet routed).
 | SDC, constrained, exceptions | pass | pass | signoff, E2 |
 | Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E2 |
 | Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, E2 |
-| Bus plan | placed design follows it | committed placement P7: 46 of 46 rules; E2's placement P4: 30 of 46 | own check |
+| Bus plan | placed design follows it | 30 of 46 rules on P8 and on P4 (E2); 46 of 46 on P7, which did not finish global routing | own check |
 
 Figures that rest on the SRAM views are estimates, because the SRAM Liberty is
 typical-only and is derated by 10% at every corner. The DRC deck of E2 ran on
@@ -98,14 +100,17 @@ Closed:
 - the own checks: clock report, scan shift simulation, latency and
   four-state check on a netlist, cell mix and outline, bus plan and
   floorplan checks, each seen to fail on a bad input;
-- the bus plan, placement regions that follow it (run P7), and its check in
-  CI.
+- the bus plan and its check in CI (the placed design misses it, below).
 
 Open:
-- routing of the committed layout (run R2: the slot stacks 0.48 um apart,
-  placement P7), which is the one that clears the 8 seam markers; its global
-  route stage was running when these figures were taken;
-- the DRC deck on the fixed GDS stream;
+- the ECO stage on R2: its first round stops in detailed routing with no
+  access point for the scan enable pin of one status queue flop (DRT-1231),
+  so the final stage, the GDS, the views and a whole `signoff run` of the
+  committed layout have not run;
+- the bus plan in the placement: the station regions of commit 444defe (P7)
+  follow it, but no placement with them finished global routing on the
+  current floorplan, so the stage places without them and breaks 16 rules;
+- the DRC deck on a GDS stream with the router's patches;
 - 3 slew pins at SS on E2;
 - the SRAM advance above 90 ps at FF on one macro, and 2 port registers just
   outside the own 30 ps window at SS;
@@ -114,8 +119,8 @@ Open:
   kept at 16.
 
 Known weaknesses:
-- the figures above are of E2, whose placement (P4) predates the bus plan
-  regions; a rebuild from this commit gives another layout;
+- the sign-off figures above are of E2, on R1's floorplan; a rebuild from
+  this commit gives run R2's layout;
 - the ECO stage's repair sees no wire on the nets it creates, which is why
   it runs twice; the second round can still leave such a net unseen;
 - the hand-off SDCs source the sign-off command's clock arrival helper by
@@ -149,7 +154,7 @@ Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn scan place cts groute route eco final gds` | flow stages, each saving a checkpoint in build/flow |
 | `make views` | the hand-off views in build/flow/views |
-| `make signoff` | the whole flow to GDS and the views, then the own checks and the full `signoff run` (hours) |
+| `make signoff` | the whole flow to GDS and the views, then the own checks and the full `signoff run` (hours; at this commit it stops in the ECO stage) |
 | `make own-checks` | clock report, scan shift simulation, latency and four-state check on the final netlist, cell mix and outline, bus plan |
 | `make picture` | the layout picture in runs/ from the routed database |
 | `make model` | the Murphi models (outside CI) |
