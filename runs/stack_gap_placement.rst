@@ -106,7 +106,14 @@ stopped at 90% of its first iteration::
 
     [ERROR DRT-1231] Pin status_queue.entry\[768\]$_DFFE_PP_/SE does not have access point
 
-The flop was an ``SDFHx1_ASAP7_75t_L`` in R2. The ECO, the final stage, the
+The flop was an ``SDFHx1_ASAP7_75t_L`` in R2 and had access there. Probes of
+the round's repair and legalization, run on their own, showed that the flop
+keeps its cell and place, that its scan enable net (47 pins, driven by
+``load_slew10304``) keeps its signature, so its wire is not destroyed, and
+that no new or resized cell lies within 2 um of it. The cause is not found.
+The router computes pin access again in the ECO with every other wire
+already in place, which a full route does not, and that is where to look
+next. The ECO, the final stage, the
 GDS and the sign-off run of R2 have not run, so R2 has no figures from the
 sign-off command.
 
