@@ -3,10 +3,11 @@ source [file join [file dirname [info script]] setup.tcl]
 # ROUNDS
 # A net that repair changes has no parasitics until it is routed and extracted again (EST-0027). In the ECO of
 # run R1, a hold buffer on the status_ready input met 12 fF of wire after routing and lost 111 ps of setup, so a
-# second round repairs with the parasitics of the first round's routing.
+# second round repairs with the parasitics of the first round's routing. In the second round of run E4 a delay
+# cell on the same input drove four loads through 6 fF and lost 123 ps, so a third round follows.
 set round $::env(ECO_ROUND)
-set eco_input [dict get [list 1 $route_db 2 $build_dir/9_eco_1.odb] $round]
-set eco_db [dict get [list 1 $build_dir/9_eco_1.odb 2 $build_dir/9_eco.odb] $round]
+set eco_input [dict get [list 1 $route_db 2 $build_dir/9_eco_1.odb 3 $build_dir/9_eco_2.odb] $round]
+set eco_db [dict get [list 1 $build_dir/9_eco_1.odb 2 $build_dir/9_eco_2.odb 3 $build_dir/9_eco.odb] $round]
 
 read_checkpoint $eco_input
 set ::clock_tree_built 1
@@ -73,6 +74,35 @@ foreach inst [$block getInsts] {
 # The fillers come out so that new and resized cells find room. The same delay cells as in the global route
 # stage are freed for hold only.
 remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ACCESS POINTS
+# The router finds pin access again for the whole design, and a kept cell's access points can move when a new or
+# resized cell lands in its row of abutting cells. A kept wire whose via is then on no access point stops the
+# incremental route (run E3, DRT-1231 on a scan enable pin), so such nets are routed again as well.
+proc access_signatures {} {
+  global block
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+      foreach access_point [$iterm getPrefAccessPoints] {
+        lappend points [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$access_point getPoint] \
+          [[$access_point getLayer] getName]]
+      }
+    }
+    dict set signatures [$net getName] [lsort $points]
+  }
+  return $signatures
+}
+
+pin_access
+set access_before [access_signatures]
+stage_done pin_access
+
 global_route -start_incremental
 
 # CLOCK SINKS
@@ -181,15 +211,23 @@ foreach inst $locked {
 check_placement -verbose
 stage_done legalization
 
+pin_access
+set access_after [access_signatures]
+stage_done pin_access
+
 # ROUTES OF CHANGED NETS
 set changed_nets 0
+set access_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
-    continue
+    if {[dict get $access_before $name] eq [dict get $access_after $name]} {
+      continue
+    }
+    lappend access_nets $name
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -200,7 +238,6 @@ foreach net [$block getNets] {
 global_route -end_incremental -congestion_report_file $reports_dir/eco_${round}_congestion.rpt
 stage_done global_route
 
-set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports_dir/eco_${round}_drc.rpt -drc_report_iter_step 10 -verbose 1
 stage_done detailed_route
 
@@ -240,6 +277,7 @@ puts $report ""
 puts $report "clock_slew_sinks  [llength $slow_sinks] on $slow_sink_buffers buffers"
 puts $report "early_port_regs   [llength $early_pins] on $early_port_buffers buffers"
 puts $report "changed_nets      $changed_nets"
+puts $report "of these, access  [llength $access_nets]"
 puts $report "drc_violations    $drc_count"
 puts $report ""
 puts $report "stage times (s)"
@@ -259,3 +297,7 @@ foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 20 
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $report
+
+set access_report [open $reports_dir/eco_${round}_access_nets.txt w]
+puts $access_report [join $access_nets \n]
+close $access_report
