@@ -116,7 +116,7 @@ $(FLOW)/8_route.odb: $(STAMPS)/route.sha
 # The ECO stage repairs the routed database with extracted parasitics and routes the changed nets again.
 $(FLOW)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call run_openroad,9_extract,flow/extract.tcl)
-	@for round in 1 2 3; do \
+	@for round in 1 2 3 4; do \
 	  echo "openroad flow/eco.tcl, round $$round, $(ROUTE_THREADS) threads"; \
 	  ECO_ROUND=$$round NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	    -log $(LOGS)/9_eco_$$round.log flow/eco.tcl > /dev/null || { tail -n 30 $(LOGS)/9_eco_$$round.log; exit 1; }; \
@@ -149,13 +149,14 @@ views: $(FLOW)/final.odb $(FLOW)/final.gds
 
 # CHECKS
 # Clock arrivals one corner at a time, after the tree and on the final database with its extracted parasitics.
+# Both corners run, and either failing fails the target.
 clock-report: $(FLOW)/final.odb
-	for corner in SS FF; do \
+	@status=0; for corner in SS FF; do \
 	  FLOW_CORNERS=$$corner CLOCK_DB=$(FLOW)/final.odb CLOCK_SPEF=$(FLOW)/final.spef \
 	    CLOCK_REPORT=$(FLOW)/reports/clock_$$corner.txt \
-	    $(OPENROAD) -log $(LOGS)/clock_$$corner.log flow/clock_report.tcl > /dev/null || exit 1; \
-	  grep -H result $(FLOW)/reports/clock_$$corner.txt; \
-	done
+	    $(OPENROAD) -log $(LOGS)/clock_$$corner.log flow/clock_report.tcl > /dev/null || status=1; \
+	  grep -H result $(FLOW)/reports/clock_$$corner.txt || status=1; \
+	done; exit $$status
 
 # The committed picture is generated from the routed database by this target.
 picture: final

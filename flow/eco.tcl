@@ -4,10 +4,14 @@ source [file join [file dirname [info script]] setup.tcl]
 # A net that repair changes has no parasitics until it is routed and extracted again (EST-0027). In the ECO of
 # run R1, a hold buffer on the status_ready input met 12 fF of wire after routing and lost 111 ps of setup, so a
 # second round repairs with the parasitics of the first round's routing. In the second round of run E4 a delay
-# cell on the same input drove four loads through 6 fF and lost 123 ps, so a third round follows.
+# cell on the same input drove four loads through 6 fF and lost 123 ps, so a third round follows. The fourth
+# round closes: it trims the clock buffers of the earlier rounds instead of adding more (below).
 set round $::env(ECO_ROUND)
-set eco_input [dict get [list 1 $route_db 2 $build_dir/9_eco_1.odb 3 $build_dir/9_eco_2.odb] $round]
-set eco_db [dict get [list 1 $build_dir/9_eco_1.odb 2 $build_dir/9_eco_2.odb 3 $build_dir/9_eco.odb] $round]
+set closing_round 4
+set eco_input [dict get [list 1 $route_db 2 $build_dir/9_eco_1.odb 3 $build_dir/9_eco_2.odb \
+  4 $build_dir/9_eco_3.odb] $round]
+set eco_db [dict get [list 1 $build_dir/9_eco_1.odb 2 $build_dir/9_eco_2.odb 3 $build_dir/9_eco_3.odb \
+  4 $build_dir/9_eco.odb] $round]
 
 read_checkpoint $eco_input
 set ::clock_tree_built 1
@@ -143,23 +147,17 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-set slow_sinks {}
-foreach pin $clock_pins {
-  if {[get_property $pin slew_max_rise] > 60.0} {
-    lappend slow_sinks $pin
+proc register_arrivals {clock_pins} {
+  set arrivals [dict create]
+  foreach pin $clock_pins {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]]} {
+      dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
+    }
   }
+  return $arrivals
 }
-set slow_sink_buffers [buffer_clock_sinks $slow_sinks eco_clock_slew]
 
-# The latest arrival over the corners is the one at SS.
-set arrivals [dict create]
-foreach pin $clock_pins {
-  set cell [get_cells -of_objects $pin]
-  if {![string match ICG* [get_property $cell ref_name]]} {
-    dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
-  }
-}
-set register_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
 set data_inputs [get_ports {req_in_valid req_in_data[*] status_ready credit_in[*] retire_in[*]}]
 set data_outputs [get_ports {req_out_valid req_out_data[*] status_valid status_data[*] credit_out[*]}]
 set port_cells {}
@@ -171,18 +169,121 @@ foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
     lappend port_cells [get_full_name [get_cells -of_objects $pin]]
   }
 }
+set port_cells [lsort -unique $port_cells]
+
+set slow_sinks {}
 set early_pins {}
-foreach name [lsort -unique $port_cells] {
-  if {[dict exists $arrivals $name] && [dict get $arrivals $name] < $register_mean - 25.0} {
-    set pin [get_pins $name/CLK]
-    if {[lsearch -exact $slow_sinks $pin] < 0} {
-      lappend early_pins $pin
+set slow_sink_buffers 0
+set early_port_buffers 0
+set late_pins {}
+set removed_buffers 0
+set resized_buffers 0
+
+if {$round < $closing_round} {
+  foreach pin $clock_pins {
+    if {[get_property $pin slew_max_rise] > 60.0} {
+      lappend slow_sinks $pin
+    }
+  }
+  set slow_sink_buffers [buffer_clock_sinks $slow_sinks eco_clock_slew]
+
+  # The latest arrival over the corners is the one at SS.
+  set arrivals [register_arrivals $clock_pins]
+  set register_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+  foreach name $port_cells {
+    if {[dict exists $arrivals $name] && [dict get $arrivals $name] < $register_mean - 25.0} {
+      set pin [get_pins $name/CLK]
+      if {[lsearch -exact $slow_sinks $pin] < 0} {
+        lappend early_pins $pin
+      }
+    }
+  }
+  set early_port_buffers [buffer_clock_sinks $early_pins eco_clock_port]
+} else {
+  # LATE PORT REGISTERS
+  # Each round buffers the sinks it finds slow or early, so buffers of later rounds can stack behind those of
+  # earlier ones. In run E4 three of them in series left the west output registers 71 ps behind the register
+  # mean at SS, against the sign-off window of 50 ps. On the clock paths of port registers more than 25 ps late,
+  # an ECO clock buffer whose only load is another one is taken out, and the rest are sized up.
+  set arrivals [register_arrivals $clock_pins]
+  set register_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+  set late_buffers {}
+  foreach name $port_cells {
+    if {![dict exists $arrivals $name] || [dict get $arrivals $name] <= $register_mean + 25.0} {
+      continue
+    }
+    lappend late_pins $name
+    set net [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {![string match eco_clock_* [$inst getName]]} {
+        break
+      }
+      if {[lsearch -exact $late_buffers $inst] < 0} {
+        lappend late_buffers $inst
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+
+  set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  foreach inst $late_buffers {
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match eco_clock_* [[[lindex $loads 0] getInst] getName]]} {
+      set input_net [[$inst findITerm A] getNet]
+      set load [lindex $loads 0]
+      $load disconnect
+      $load connect $input_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      incr removed_buffers
+    } else {
+      $inst swapMaster $strong_buffer
+      incr resized_buffers
     }
   }
 }
-set early_port_buffers [buffer_clock_sinks $early_pins eco_clock_port]
 
 repair_design
+
+# SLEW PINS LEFT BY REPAIR
+# repair_design sees no wire on a routed net that it takes up (EST-0027), so a slew that the wire makes stays. In
+# run E4 a 47 um scan hop from a flop's QN reached 331 ps at SS against 320. The closing round gives each such
+# load pin a buffer at its driver.
+set slew_loads {}
+if {$round == $closing_round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slew_pins {}
+  foreach line [split $slew_report \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      lappend slew_pins $name
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0 && [llength $slew_pins] == 0} {
+    error "eco: [sta::max_slew_violation_count] slew violations, none read from the report"
+  }
+  foreach name $slew_pins {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name eco_load_slew_buffer_[llength $slew_loads] -net_name eco_load_slew_net_[llength $slew_loads]
+    lappend slew_loads $name
+  }
+}
+
 repair_timing -setup -setup_margin 5
 
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
@@ -276,6 +377,8 @@ foreach label {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps hold_tns_ff_ps max
 puts $report ""
 puts $report "clock_slew_sinks  [llength $slow_sinks] on $slow_sink_buffers buffers"
 puts $report "early_port_regs   [llength $early_pins] on $early_port_buffers buffers"
+puts $report "late_port_regs    [llength $late_pins], $removed_buffers clock buffers out, $resized_buffers sized up"
+puts $report "slew_load_pins    [llength $slew_loads] on as many buffers"
 puts $report "changed_nets      $changed_nets"
 puts $report "of these, access  [llength $access_nets]"
 puts $report "drc_violations    $drc_count"
