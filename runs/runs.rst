@@ -31,6 +31,8 @@ P8    d128f02   1f61db0   placement   +27.2      0         -2.2       -        -
 G5    d128f02   1f61db0   global rt.  -6.7       -7        -11.0      0        -     8,707
 R2    d128f02   1f61db0   det. route  -19.5      -948      -9.1       -        0     8,707
 E3    d128f02   1f61db0   ECO round 1 failed     -         -          -        -     8,707
+E4    d128f02   3c1c9b2   GDS         +1.9       0         +4.4       -        0     8,707
+E5    d128f02   63dcab1   GDS         +8.7       0         +4.5       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -61,6 +63,10 @@ E3    d128f02   1f61db0   ECO round 1 failed     -         -          -        -
   route, and the first ECO round, which stopped in detailed routing (all in
   "Placement with the stacks apart"). R2's slack is the first line of the
   ECO stage's repair tables.
+- E4 and E5: the ECO stage on R2, rebuilt from commit 1f61db0, with rounds 1
+  to 3 (E4) and the closing fourth round (E5), each carried to GDS and through
+  a whole ``signoff run`` ("Post-route ECO of R2"). Their slack figures are the
+  sign-off command's.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and
