@@ -148,12 +148,35 @@ leaf buffers (``status_valid`` is on ``clkbuf_leaf_5_clk_regs``), with no ECO
 buffer to take out, so the closing round does nothing for them. They are
 63.6 ps behind at SS but 38.6 ps at FF, a ratio that points at wire delay on
 the clock route that the clock tree stage's estimate did not see. The clock
-tree stage had re-driven this leaf by +31.5 ps at FF. The fix that follows is
-to move such a register's clock pin to a leaf that reaches the mean; it has not
-run on a full sign-off yet. The DRC deck ran on 72 of the die's 360 windows and
+tree stage had re-driven this leaf by +31.5 ps at FF. The trial E6 below tried
+to move such registers' clock pins to leaves that reach the mean. The DRC deck ran on 72 of the die's 360 windows and
 left 31,799 markers in the 13 rules that stock blocks also break, which the
 command does not judge. IR drop and power rest on the SRAMs' stated read powers
 and are estimates. The own checks on E5: scan shift, latency 9, four-state
 reset and cell mix pass; the clock report fails (11 port registers outside
 30 ps at SS and 7 at FF, SRAM advance 62.8 to 104.3 ps at FF); the bus plan
 check fails the same 16 rules as on P8.
+
+Moving late clock pins (E6, not kept)
+-------------------------------------
+
+E6 ran the closing round again on E4's third round, from a work tree whose
+closing round also moved the clock pin of each late port register with no ECO
+buffer above it to the nearest leaf net, at most 20 um away, whose sinks reach
+the clock within 10 ps of the mean. The round moved all 11 and routed with no
+marker (setup +3.9 ps, hold +5.0 ps in its own report). The sign-off run, which
+was stopped after the groups below, showed that it broke the design::
+
+    fail registers: 7 of 13035 registers' next states differ from the synthesised netlist: status_queue.head_shared, status_queue.next_pointer[0], ...
+    fail final/test=workload: ... BENCH FAIL (10 mismatches), after: MISMATCH cycle 11: unit in reset, req_out_valid 0 status_valid 1 credit_out 0
+    fail slew/func/SS: 2 pins over; worst data_4[442]$_DFF_P_/D 0.3404 ns (at most 0.32), data_5[235]$_DFF_P_/D 0.3208 ns (at most 0.32)
+
+The candidate leaves were taken from every register clock net, and the nearest
+ones lay behind clock gates. In E6 ``status_valid`` and
+``status_queue.next_pointer[1]`` were clocked from the outputs of ``ICGx1``
+cells ``_116293_`` and ``_116300_``, so they took the enables of other
+registers. The change is not committed. A sink may only move to a leaf under
+the same clock gate, or under none when it had none, and the equivalence check
+and the netlist bench must pass before its timing counts. The two slew pins
+appeared after the round's setup repair, which runs after the slew buffers are
+placed.

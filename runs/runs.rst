@@ -33,6 +33,7 @@ R2    d128f02   1f61db0   det. route  -19.5      -948      -9.1       -        0
 E3    d128f02   1f61db0   ECO round 1 failed     -         -          -        -     8,707
 E4    d128f02   3c1c9b2   GDS         +1.9       0         +4.4       -        0     8,707
 E5    d128f02   63dcab1   GDS         +8.7       0         +4.5       -        0     8,707
+E6    d128f02   work tree GDS         +3.9       0         +5.0       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -66,7 +67,8 @@ E5    d128f02   63dcab1   GDS         +8.7       0         +4.5       -        0
 - E4 and E5: the ECO stage on R2, rebuilt from commit 1f61db0, with rounds 1
   to 3 (E4) and the closing fourth round (E5), each carried to GDS and through
   a whole ``signoff run`` ("Post-route ECO of R2"). Their slack figures are the
-  sign-off command's.
+  sign-off command's. E6 moved late clock pins from a work tree, broke the
+  design's function and is not kept; its slack is the stage's own report.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

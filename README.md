@@ -104,7 +104,9 @@ Closed:
 Open:
 - port registers over the 50 ps window at SS: 11 registers under leaf
   buffers of the tree itself, worst `status_valid` at 63.6 ps (E5); the
-  next step is moving their clock pins to leaves that reach the mean;
+  trial E6 moved their clock pins to leaves that reach the mean but took
+  leaves behind other clock gates, which broke the function, so it is not
+  kept, and a move within the same gate's branch has not run;
 - the own clock targets: port registers within 30 ps (11 outside at SS, 7 at
   FF) and the SRAM advance at FF (up to 104.3 ps against 90);
 - the bus plan in the placement: the station regions of commit 444defe (P7)
