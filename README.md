@@ -15,7 +15,9 @@ The picture is the routed design of run E5: the ways and tables at the west
 end of the two macro bands, the 16 range slots along them, and the central
 channel between the bands. E5 is run R2 (RTL of commit d128f02, placement P8
 with the slot stacks 0.48 um apart) repaired by the four rounds of the
-post-route ECO stage of commit 63dcab1. `make` from that commit builds it.
+post-route ECO stage of commit 63dcab1. Its rounds 1 to 3 ran with the stage
+of commit 3c1c9b2, which 63dcab1 leaves unchanged in effect for those rounds,
+and round 4 with 63dcab1's; a clean `make` of 63dcab1 has not been run.
 The runs are listed in the runs table (runs/).
 
 ## Targets and results
