@@ -113,7 +113,10 @@ of its own. On the clock paths of port registers more than 25 ps late at SS it
 takes out every ECO clock buffer whose only load is another one and sizes the
 rest up to ``BUFx12f``. After ``repair_design`` it gives each load pin still
 over the slew limit a ``BUFx4`` at its driver. Setup and hold repair run as in
-the other rounds. Run on E4's third round, from its report::
+the other rounds. It ran on E4's third round. Commit 63dcab1 changes nothing
+that rounds 1 to 3 do (it moves the port register list ahead of the clock sink
+step, which does not change the list), so a clean rebuild should give E5 again,
+but that rebuild has not run. From the round's report::
 
     figure                       before        after
     setup_wns_ss_ps                 1.1          8.7
