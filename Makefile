@@ -116,7 +116,7 @@ $(FLOW)/8_route.odb: $(STAMPS)/route.sha
 # The ECO stage repairs the routed database with extracted parasitics and routes the changed nets again.
 $(FLOW)/9_eco.odb: $(STAMPS)/eco.sha
 	$(call run_openroad,9_extract,flow/extract.tcl)
-	@for round in 1 2 3 4; do \
+	@for round in 1 2 3 4 5; do \
 	  echo "openroad flow/eco.tcl, round $$round, $(ROUTE_THREADS) threads"; \
 	  ECO_ROUND=$$round NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	    -log $(LOGS)/9_eco_$$round.log flow/eco.tcl > /dev/null || { tail -n 30 $(LOGS)/9_eco_$$round.log; exit 1; }; \

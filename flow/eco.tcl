@@ -5,13 +5,17 @@ source [file join [file dirname [info script]] setup.tcl]
 # run R1, a hold buffer on the status_ready input met 12 fF of wire after routing and lost 111 ps of setup, so a
 # second round repairs with the parasitics of the first round's routing. In the second round of run E4 a delay
 # cell on the same input drove four loads through 6 fF and lost 123 ps, so a third round follows. The fourth
-# round closes: it trims the clock buffers of the earlier rounds instead of adding more (below).
+# round closes: it trims the clock buffers of the earlier rounds instead of adding more, and drives late leaves
+# of the tree from earlier clock nets (below). Its repair, too, sees no wire on the nets it changes, and in run
+# E7 a status_ready path lost 6.6 ps after routing, so a fifth round repairs once more with the closing round's
+# parasitics and changes no clock net.
 set round $::env(ECO_ROUND)
 set closing_round 4
+set final_round 5
 set eco_input [dict get [list 1 $route_db 2 $build_dir/9_eco_1.odb 3 $build_dir/9_eco_2.odb \
-  4 $build_dir/9_eco_3.odb] $round]
+  4 $build_dir/9_eco_3.odb 5 $build_dir/9_eco_4.odb] $round]
 set eco_db [dict get [list 1 $build_dir/9_eco_1.odb 2 $build_dir/9_eco_2.odb 3 $build_dir/9_eco_3.odb \
-  4 $build_dir/9_eco.odb] $round]
+  4 $build_dir/9_eco_4.odb 5 $build_dir/9_eco.odb] $round]
 
 read_checkpoint $eco_input
 set ::clock_tree_built 1
@@ -158,6 +162,18 @@ proc register_arrivals {clock_pins} {
   return $arrivals
 }
 
+# The head of a clock net's chain of buffers: a clock gate, or the clock port's net.
+proc clock_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
 set data_inputs [get_ports {req_in_valid req_in_data[*] status_ready credit_in[*] retire_in[*]}]
 set data_outputs [get_ports {req_out_valid req_out_data[*] status_valid status_data[*] credit_out[*]}]
 set port_cells {}
@@ -178,6 +194,7 @@ set early_port_buffers 0
 set late_pins {}
 set removed_buffers 0
 set resized_buffers 0
+set moved_leaves {}
 
 if {$round < $closing_round} {
   foreach pin $clock_pins {
@@ -199,7 +216,7 @@ if {$round < $closing_round} {
     }
   }
   set early_port_buffers [buffer_clock_sinks $early_pins eco_clock_port]
-} else {
+} elseif {$round == $closing_round} {
   # LATE PORT REGISTERS
   # Each round buffers the sinks it finds slow or early, so buffers of later rounds can stack behind those of
   # earlier ones. In run E4 three of them in series left the west output registers 71 ps behind the register
@@ -208,21 +225,29 @@ if {$round < $closing_round} {
   set arrivals [register_arrivals $clock_pins]
   set register_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
   set late_buffers {}
+  set late_leaves {}
   foreach name $port_cells {
     if {![dict exists $arrivals $name] || [dict get $arrivals $name] <= $register_mean + 25.0} {
       continue
     }
     lappend late_pins $name
     set net [[sta::sta_to_db_pin [get_pins $name/CLK]] getNet]
+    set buffered 0
     while {[set driver [$net getFirstOutput]] ne "NULL"} {
       set inst [$driver getInst]
       if {![string match eco_clock_* [$inst getName]]} {
         break
       }
+      set buffered 1
       if {[lsearch -exact $late_buffers $inst] < 0} {
         lappend late_buffers $inst
       }
       set net [[$inst findITerm A] getNet]
+    }
+    if {!$buffered && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      if {[lsearch -exact $late_leaves [$driver getInst]] < 0} {
+        lappend late_leaves [$driver getInst]
+      }
     }
   }
 
@@ -248,6 +273,67 @@ if {$round < $closing_round} {
       incr resized_buffers
     }
   }
+
+  # LATE LEAVES OF THE TREE
+  # A late port register with no ECO buffer above it is late in the tree itself. In run E5 the leaf buffer of
+  # status_valid hung 60 um from its parent, took 37 ps of wire and 61 ps of its own, and its sinks came 64 ps
+  # behind the mean at SS. Such a leaf buffer is driven instead from the clock net, at most 20 um away, whose
+  # arrival is nearest to its input arrival less the lateness of its sinks. The new parent must have the same
+  # clock gate (or none) at the head of its chain of buffers, so that every sink keeps its gated clock.
+  set clock_buffers {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL" \
+      && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend clock_buffers $inst
+    }
+  }
+  foreach leaf $late_leaves {
+    set leaf_input [$leaf findITerm A]
+    set input_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
+    set sink_arrivals {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      set name [string map {\\ {}} [[$iterm getInst] getName]]
+      if {[$iterm isInputSignal] && [dict exists $arrivals $name]} {
+        lappend sink_arrivals [dict get $arrivals $name]
+      }
+    }
+    set lateness [expr {[tcl::mathop::+ {*}$sink_arrivals] / double([llength $sink_arrivals]) - $register_mean}]
+    set target [expr {$input_arrival - $lateness}]
+    set root [clock_root [$leaf_input getNet]]
+    lassign [$leaf getLocation] x y
+    set best NULL
+    set best_error 0.0
+    foreach inst $clock_buffers {
+      lassign [$inst getLocation] parent_x parent_y
+      if {abs($parent_x - $x) + abs($parent_y - $y) > 20.0 * $dbu || $inst eq $leaf} {
+        continue
+      }
+      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      if {$arrival > $input_arrival - 10.0 || [clock_root [[$inst findITerm Y] getNet]] ne $root} {
+        continue
+      }
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "NULL" || $error < $best_error} {
+        set best $inst
+        set best_error $error
+      }
+    }
+    if {$best ne "NULL"} {
+      lappend moved_leaves [list [$leaf getName] [$best getName] [format %.1f $lateness] [format %.1f $best_error]]
+      $leaf_input disconnect
+      $leaf_input connect [[$best findITerm Y] getNet]
+    }
+  }
+}
+
+# SLEW MARGIN
+# In run E7 a 149 um payload hop from rank 3 to rank 4 (data_4[442]) came to 340 ps at SS after the closing
+# round's routing against 320 in the Liberty, while it read under the limit before. The final round repairs
+# against 290 ps, so that such nets are buffered before the last routing moves them, and reports against the
+# Liberty's 320 ps again at the end.
+if {$round == $final_round} {
+  set_max_transition 290 [current_design]
 }
 
 repair_design
@@ -255,9 +341,11 @@ repair_design
 # SLEW PINS LEFT BY REPAIR
 # repair_design sees no wire on a routed net that it takes up (EST-0027), so a slew that the wire makes stays. In
 # run E4 a 47 um scan hop from a flop's QN reached 331 ps at SS against 320. The closing round gives each such
-# load pin a buffer at its driver.
-set slew_loads {}
-if {$round == $closing_round} {
+# load pin a buffer at its driver, after design repair and again after setup repair, whose buffers left two data
+# pins at 321 and 340 ps in trial E6. The final round places the buffer midway between driver and load, since a
+# buffer at the driver of a long hop still drives the whole wire.
+proc buffer_slew_loads {midway} {
+  global dbu slew_loads
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set slew_report [sta::redirect_string_end]
@@ -276,15 +364,29 @@ if {$round == $closing_round} {
       continue
     }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
-      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    if {$midway} {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] load_x load_y
+      set x [expr {($x + $load_x) / 2}]
+      set y [expr {($y + $load_y) / 2}]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] \
       -buffer_name eco_load_slew_buffer_[llength $slew_loads] -net_name eco_load_slew_net_[llength $slew_loads]
     lappend slew_loads $name
   }
 }
 
+set slew_loads {}
+if {$round >= $closing_round} {
+  buffer_slew_loads [expr {$round == $final_round}]
+}
+
 repair_timing -setup -setup_margin 5
+
+if {$round >= $closing_round} {
+  buffer_slew_loads [expr {$round == $final_round}]
+}
 
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
@@ -351,6 +453,9 @@ stage_done fill
 write_db $eco_db
 
 # REPORTS
+if {$round == $final_round} {
+  set_max_transition 320 [current_design]
+}
 # The figures after the ECO come from a fresh extraction, after the database is written, since extraction takes
 # the router's patches off the wires.
 define_process_corner -ext_model_index 0 X
@@ -378,6 +483,10 @@ puts $report ""
 puts $report "clock_slew_sinks  [llength $slow_sinks] on $slow_sink_buffers buffers"
 puts $report "early_port_regs   [llength $early_pins] on $early_port_buffers buffers"
 puts $report "late_port_regs    [llength $late_pins], $removed_buffers clock buffers out, $resized_buffers sized up"
+puts $report "late_leaves       [llength $moved_leaves] driven from an earlier clock net"
+foreach entry $moved_leaves {
+  puts $report [format "  %-36s from %-36s late %6s ps, off target %5s ps" {*}$entry]
+}
 puts $report "slew_load_pins    [llength $slew_loads] on as many buffers"
 puts $report "changed_nets      $changed_nets"
 puts $report "of these, access  [llength $access_nets]"
