@@ -340,12 +340,15 @@ repair_design
 
 # SLEW PINS LEFT BY REPAIR
 # repair_design sees no wire on a routed net that it takes up (EST-0027), so a slew that the wire makes stays. In
-# run E4 a 47 um scan hop from a flop's QN reached 331 ps at SS against 320. The closing round gives each such
-# load pin a buffer at its driver, after design repair and again after setup repair, whose buffers left two data
-# pins at 321 and 340 ps in trial E6. The final round places the buffer midway between driver and load, since a
-# buffer at the driver of a long hop still drives the whole wire.
+# run E4 a 47 um scan hop from a flop's QN reached 331 ps at SS against 320. The closing round gives such a load
+# pin a buffer at its driver, after design repair and again after setup repair, whose buffers left two data pins
+# at 321 and 340 ps in trial E6. The final round places the buffer midway between driver and load, since a buffer
+# at the driver of a long hop still drives the whole wire.
+# Only a net with one slow load is a long hop. Where several loads are slow the driver is weak for its net (in
+# run E8 a tie cell with 157 loads and a hold buffer with 41), and a buffer at each load only adds to its load.
+# A net is taken once a round, because the wire of a buffered net keeps its old parasitics until it is routed.
 proc buffer_slew_loads {midway} {
-  global dbu slew_loads
+  global dbu slew_loads slew_nets
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set slew_report [sta::redirect_string_end]
@@ -358,11 +361,19 @@ proc buffer_slew_loads {midway} {
   if {[sta::max_slew_violation_count] > 0 && [llength $slew_pins] == 0} {
     error "eco: [sta::max_slew_violation_count] slew violations, none read from the report"
   }
+
+  set loads_by_net [dict create]
   foreach name $slew_pins {
     set pin [get_pins $name]
-    if {[get_property $pin direction] ne "input"} {
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend loads_by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {net_name pins} $loads_by_net {
+    if {[llength $pins] > 1 || $net_name in $slew_nets} {
       continue
     }
+    set pin [lindex $pins 0]
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
     if {$midway} {
@@ -373,11 +384,13 @@ proc buffer_slew_loads {midway} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / double($dbu)}] \
       [expr {$y / double($dbu)}]] \
       -buffer_name eco_load_slew_buffer_[llength $slew_loads] -net_name eco_load_slew_net_[llength $slew_loads]
-    lappend slew_loads $name
+    lappend slew_loads [get_full_name $pin]
+    lappend slew_nets $net_name
   }
 }
 
 set slew_loads {}
+set slew_nets {}
 if {$round >= $closing_round} {
   buffer_slew_loads [expr {$round == $final_round}]
 }
