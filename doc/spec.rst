@@ -234,6 +234,13 @@ The clock tree is built in three steps by our own clock tree stage.
   register mean at FF. The port budgets count from that mean, so these
   registers must stay within 30 ps of it at every corner.
 
+The tree stage sees no routed clock wire, so the post-route ECO corrects the
+port registers once more. A leaf buffer whose port registers come more than
+25 ps after the register mean at SS is driven from a clock net within 20 um
+whose arrival puts them back near the mean. The new parent must have the same
+clock gate, or none, at the head of its chain of buffers, so every register
+keeps its gated clock.
+
 The targets of the tree are:
 
 =============================================== ============ ============

@@ -329,14 +329,15 @@ if {$round < $closing_round} {
 
 # SLEW MARGIN
 # In run E7 a 149 um payload hop from rank 3 to rank 4 (data_4[442]) came to 340 ps at SS after the closing
-# round's routing against 320 in the Liberty, while it read under the limit before. The final round repairs
-# against 290 ps, so that such nets are buffered before the last routing moves them, and reports against the
-# Liberty's 320 ps again at the end.
+# round's routing against 320 in the Liberty, while it read under the limit before. The final round repairs with
+# a margin of 10%, so that such nets are buffered before the last routing moves them. A margin set by
+# set_max_transition on the design would also bind the SRAM pins, which have no limit of their own (run E9: a
+# tie cell's 157 SRAM data inputs at 1,520 ps).
 if {$round == $final_round} {
-  set_max_transition 290 [current_design]
+  repair_design -slew_margin 10
+} else {
+  repair_design
 }
-
-repair_design
 
 # SLEW PINS LEFT BY REPAIR
 # repair_design sees no wire on a routed net that it takes up (EST-0027), so a slew that the wire makes stays. In
@@ -466,9 +467,6 @@ stage_done fill
 write_db $eco_db
 
 # REPORTS
-if {$round == $final_round} {
-  set_max_transition 320 [current_design]
-}
 # The figures after the ECO come from a fresh extraction, after the database is written, since extraction takes
 # the router's patches off the wires.
 define_process_corner -ext_model_index 0 X
