@@ -333,7 +333,11 @@ if {$round < $closing_round} {
 # a margin of 10%, so that such nets are buffered before the last routing moves them. A margin set by
 # set_max_transition on the design would also bind the SRAM pins, which have no limit of their own (run E9: a
 # tie cell's 157 SRAM data inputs at 1,520 ps).
+# The final round repairs setup first, while every net still has its routed parasitics, and with 10 ps of margin
+# because no later round repairs what its routing loses. In run E10 design repair came first, after which the
+# status_ready path into status_queue.used[5] no longer read as failing, and it stayed at -0.3 ps after routing.
 if {$round == $final_round} {
+  repair_timing -setup -setup_margin 10
   repair_design -slew_margin 10
 } else {
   repair_design
