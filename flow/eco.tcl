@@ -333,14 +333,7 @@ if {$round < $closing_round} {
 # a margin of 10%, so that such nets are buffered before the last routing moves them. A margin set by
 # set_max_transition on the design would also bind the SRAM pins, which have no limit of their own (run E9: a
 # tie cell's 157 SRAM data inputs at 1,520 ps).
-# The final round repairs setup first, while every net still has its routed parasitics, and with 10 ps of margin
-# because no later round repairs what its routing loses. It only swaps Vt and sizes cells, since a pin swap or an
-# added or removed buffer leaves a net with no wire until it is routed. In run E10 two pin swaps made the
-# status_ready path into status_queue.used[5] read as passing, and it came back at -0.3 ps after routing.
-set setup_options {}
 if {$round == $final_round} {
-  set setup_options {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
-  repair_timing -setup -setup_margin 10 {*}$setup_options
   repair_design -slew_margin 10
 } else {
   repair_design
@@ -403,7 +396,17 @@ if {$round >= $closing_round} {
   buffer_slew_loads [expr {$round == $final_round}]
 }
 
-repair_timing -setup -setup_margin 5 {*}$setup_options
+# The final round's setup repair only swaps Vt and sizes cells, since a pin swap or an added or removed buffer
+# leaves a net with no wire until it is routed, and it keeps 10 ps of margin because no later round repairs what
+# its routing loses. In run E10 two pin swaps made the status_ready path into status_queue.used[5] read as
+# +12.7 ps, and it came back at -0.3 ps after routing.
+set setup_margin 5
+set setup_options {}
+if {$round == $final_round} {
+  set setup_margin 10
+  set setup_options {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
+}
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 
 if {$round >= $closing_round} {
   buffer_slew_loads [expr {$round == $final_round}]
