@@ -183,3 +183,163 @@ the same clock gate, or under none when it had none, and the equivalence check
 and the netlist bench must pass before its timing counts. The two slew pins
 appeared after the round's setup repair, which runs after the slew buffers are
 placed.
+
+Late leaves of the tree (E7)
+----------------------------
+
+The 11 late port registers of E5 hang from two leaf buffers of the tree with
+no ECO buffer above them. Their clock paths at SS (late arrivals, ps) show
+where the time goes::
+
+    clkbuf_leaf_5_clk_regs   BUFx8    fo 16  in 478.9  out 539.8  at (111.9, 60.8)
+    clkbuf_3_4__f_clk_regs   BUFx16f  fo  8  in 405.7  out 442.3  at (158.9, 73.4)
+
+    clkbuf_leaf_89_clk_regs  BUFx8    fo  5  in 498.6  out 539.4  at (152.2, 60.2)
+    clkbuf_leaf_46_clk_regs  BUFx8    fo 17  in 443.6  out 488.5  at (190.2, 58.0)
+
+``clkbuf_leaf_5`` sits 60 um from its parent and takes 37 ps of wire and then
+61 ps of its own with the slow edge that the wire gives it. ``clkbuf_leaf_89``
+hangs from another leaf buffer, one level deeper than its neighbours. Both
+branches are ungated, and no ungated leaf near ``clkbuf_leaf_5`` reaches the
+mean, so the sink move of trial E6 could not serve even within one branch.
+
+The closing round (commit 7645180) now drives each such leaf buffer from
+another clock net: within 20 um, with an arrival ahead of the leaf's own
+input, with the same clock gate or none at the head of its chain of buffers,
+and with the arrival nearest to the leaf's input arrival less its sinks'
+lateness. A buffer chain passes the clock unchanged, so every sink keeps its
+clock and enable. E7 ran it by hand on E5's third round::
+
+    late_leaves       2 driven from an earlier clock net
+      clkbuf_leaf_5_clk_regs               from delaybuf_37_clk                      late   63.0 ps, off target  10.0 ps
+      clkbuf_leaf_89_clk_regs              from clkbuf_3_4__f_clk_regs               late   61.0 ps, off target   2.8 ps
+
+Read again from the round's extraction, the worst port register moved from
+63.6 ps late to 28.6 ps early at SS (``status_queue.next_pointer[3]``); no
+port register is more than 28.6 ps from the mean. The round's repair saw none
+of the new wires, though: setup fell from +1.1 to -0.6 ps on a ``status_ready``
+path into ``status_queue.used[5]``, and the payload hop to ``data_4[442]``
+(149 um of wire from a ``BUFx3``, 41 fF) came to 340 ps against the Liberty's
+320. A fifth round now repairs once more with the closing round's parasitics
+and changes no clock net.
+
+Fifth round (E8 to E13)
+-----------------------
+
+E8 ran the fifth round of commit 7645180 on E7. It repaired slew against a
+design-wide 290 ps limit and then gave every load pin still over it a buffer
+of its own. That took 157 loads of a tie cell, 40 loads of a hold buffer, and
+then the new buffers again after setup repair, because a buffered net keeps
+the parasitics of its old wire until it is routed. It left 160 pins over
+320 ps. Commit 521330d buffers only a net with one slow load, and a net once
+a round.
+
+E9 ran that round (commit 521330d) on E7. In a fresh session on its
+extraction it has setup +3.8 ps at SS, hold +4.3 ps at FF and no slew pin
+over the Liberty's limit, but the round's own report counted 157 slew pins:
+the design-wide limit also binds the SRAM data inputs that a tie cell drives
+(1,520 ps), which have no limit of their own, and setting 320 ps afterwards
+leaves them bound. Commit bcb2a2a repairs with ``repair_design -slew_margin
+10`` instead, which scales only the limits that exist. E10 is that round on
+E7. It routed with no marker and no slew pin over the limit, but setup stayed
+at -0.3 ps on the ``status_ready`` path into ``status_queue.used[5]``. Its
+setup repair had fixed that path by two pin swaps, which read as +12.7 ps
+because a net whose pins are swapped has no wire until it is routed (columns
+cut to the pin swaps, WNS and worst endpoint)::
+
+       Iter   |  Pin  |    WNS   |  Worst
+       0*     |     0 |   -0.627 |  status_queue.used\[5\]$_SDFF_PP0_/D
+       3*     |     2 |   12.743 |  control_3\[13\]$_SDFF_PP1_/D
+    [INFO RSZ-0043] Swapped pins on 2 instances.
+
+E11 (commit 34c9c75) ran setup repair before design repair, made the same two
+swaps and was stopped before routing. E12 (commit d9c0d67) allowed only Vt
+swaps and sizing and reached the path with five resized cells, but
+``repair_design`` then stopped with ``RSZ-0074`` on a net that the resizing
+had left without its global route. Commit 7166faa keeps design repair first
+and gives the final round one setup repair by Vt and size alone, with 10 ps
+of margin because no later round repairs what its routing loses. E13 is that
+round on E7.
+
+From E13's report::
+
+    figure                       before        after
+    setup_wns_ss_ps                -0.6          2.0
+    hold_wns_ff_ps                  4.5          2.7
+    max_slew_pins                     1            0
+    changed_nets      79
+    drc_violations    0
+
+The setup repair reached the ``status_ready`` path by sizing alone (two cells
+up, three Vt swaps), and it stayed at +11.9 ps after routing. The worst path
+is now the enable of ``egress.gate`` at +2.0 ps.
+
+Sign-off of E13
+---------------
+
+``make signoff`` at commit 7166faa ran the final stage, the GDS, the views,
+the own checks and the whole sign-off command (4 jobs, 1,852 s) on E13::
+
+    SIGNOFF FAIL tdi_lock (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail pending/port_skew/*: nothing fails under the pending row tdi_lock:clocks:port_skew/*: remove the row
+    pass port_skew/func/SS/clk: 0.027904 ns (at most 0.05), status_queue.next_pointer[2]$_SDFF_PP0_/CLK at 0.4205, mean 0.4484; 0 of 1427 port registers over
+
+The one failure is the pending row of the port skew item, which no longer
+has a miss to cover. Commit 2bdb82d takes it out, and a whole ``signoff run
+--record`` (8 jobs, 935 s) on the same files then gave::
+
+    SIGNOFF PASS tdi_lock: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+runs/signoff.csv now holds its figures.
+
+================================== ================ ================
+Sign-off item                      E5               E13
+================================== ================ ================
+Setup at SS (func)                 +8.7 ps          +2.0 ps
+Hold, worst corner (func)          +4.5 ps          +4.3 ps
+Slew pins at SS                    0                0 (worst 316.1 ps)
+Port skew at SS / TT / FF          63.6 / 46.9 /    27.9 / 24.5 /
+                                   38.6 ps          22.1 ps
+Clock pin slew at TT               45.9 ps          45.2 ps
+Router check, DRC deck, LVS        pass             pass
+Static IR drop VDD / VSS           1.60% / 1.35%    1.60% / 1.35%
+Power at TT                        123.9 mW         123.9 mW
+================================== ================ ================
+
+The own checks on E13: scan shift, latency 9, four-state reset and cell mix
+(SLVT 346 of 82,724 cells) pass. The clock report passes at SS (port
+registers within 27.9 ps) and fails at FF on the SRAM advance alone (63.7 to
+103.7 ps against 45 to 90). The bus plan check fails the same 16 rules as on
+P8. IR drop and power rest on the SRAMs' stated read powers and are
+estimates.
+
+Clean rebuild (E14)
+-------------------
+
+E14 ran ``make route`` in a clean clone at commit 284b4f6 and then ``make
+signoff``, with the clone moved to the later commits of this record while its
+ECO ran, so round 1 ran from commit 521330d and round 5 from 7166faa. Every
+stage report up to detailed routing matched P8, G5 and R2 but for run times,
+and the router again left no marker. The routed database read differently
+before the ECO all the same, and the rounds then went their own way:
+
+====================== ========== ========== ========== ========== ==========
+Figure (E14)           Round 1    Round 2    Round 3    Round 4    Round 5
+====================== ========== ========== ========== ========== ==========
+Setup WNS before       -19.4      -3.4       -208.9     -94.0      -24.0
+Setup WNS after        -3.4       -186.4     -94.0      -24.0      -18.5
+Hold WNS at FF after   -8.0       +3.8       +2.8       +4.7       +2.6
+Slew pins after        6          1          18         0          1
+====================== ========== ========== ========== ========== ==========
+
+R2 itself read -21.9 ps and 45 slew pins before round 1. In round 2 the hold
+repair on the ``status_ready`` input again cost its setup paths, this time
+186 ps at ``status_data[53]``, and the later rounds took it back only to
+-18.5 ps on ``status_queue.used[5]``. The closing round found the same two
+late leaves as in E7 and drove them from the same nets.
+
+The own-checks step of ``make signoff`` then found the ECO stamp older than
+the moved scripts and began the ECO again. The run was stopped there, so no
+sign-off run was made on E14. A clean ``make signoff`` that repeats E13 is
+therefore still open, and so is the cause of the difference between E14's
+and R2's routed databases.

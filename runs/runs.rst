@@ -34,6 +34,14 @@ E3    d128f02   1f61db0   ECO round 1 failed     -         -          -        -
 E4    d128f02   3c1c9b2   GDS         +1.9       0         +4.4       -        0     8,707
 E5    d128f02   63dcab1   GDS         +8.7       0         +4.5       -        0     8,707
 E6    d128f02   work tree GDS         +3.9       0         +5.0       -        0     8,707
+E7    d128f02   7645180   ECO round 4 -0.6       -0.6      +4.5       -        0     8,707
+E8    d128f02   7645180   ECO round 5 +2.3       0         +4.2       -        0     8,707
+E9    d128f02   521330d   ECO round 5 +3.8       0         +4.3       -        0     8,707
+E10   d128f02   bcb2a2a   ECO round 5 -0.3       -0.3      +2.8       -        0     8,707
+E11   d128f02   34c9c75   ECO round 5 stopped    -         -          -        -     8,707
+E12   d128f02   d9c0d67   ECO round 5 failed     -         -          -        -     8,707
+E13   d128f02   7166faa   GDS         +2.0       0         +4.3       -        0     8,707
+E14   d128f02   7166faa   GDS         -18.5      -19       +2.6       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -69,6 +77,21 @@ E6    d128f02   work tree GDS         +3.9       0         +5.0       -        0
   a whole ``signoff run`` ("Post-route ECO of R2"). Their slack figures are the
   sign-off command's. E6 moved late clock pins from a work tree, broke the
   design's function and is not kept; its slack is the stage's own report.
+- E7 to E13: the closing round that drives late leaves of the tree from
+  earlier clock nets (E7, on E4's third round) and six versions of a fifth
+  round on E7 (E8 to E13), each run by hand from the commit named, with the
+  stage's own extraction ("Post-route ECO of R2"). E8 left 160 slew pins and
+  is not kept. E9's slack is from a fresh session on its extraction. E11 was
+  stopped before routing and E12 stopped in design repair (RSZ-0074).
+- E13: the fifth round of commit 7166faa on E7, carried to GDS and through
+  ``make signoff`` and a whole ``signoff run --record``; slack is the sign-off
+  command's. E14: ``make signoff`` in a clean clone. The clone was built to
+  detailed routing at commit 284b4f6 (P8 and G5 figures as before, no router
+  marker) and then moved to later commits while its ECO ran, so its round 1
+  ran from commit 521330d and its round 5 from 7166faa (the rounds between
+  are unchanged in effect). Its slack is the ECO stage's own report. Its
+  own-checks step found the ECO stamp older than the moved scripts and began
+  the ECO again, and it was stopped there, so no sign-off run was made on it.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

@@ -11,56 +11,62 @@ flat ASAP7 block at 1.0 GHz with 22 SRAM macros.
 
 ![Routed tdi_lock](runs/layout.png)
 
-The picture is the routed design of run E5: the ways and tables at the west
+The picture is the routed design of run E13: the ways and tables at the west
 end of the two macro bands, the 16 range slots along them, and the central
-channel between the bands. E5 is run R2 (RTL of commit d128f02, placement P8
-with the slot stacks 0.48 um apart) repaired by the four rounds of the
-post-route ECO stage of commit 63dcab1. Its rounds 1 to 3 ran with the stage
-of commit 3c1c9b2, which 63dcab1 leaves unchanged in effect for those rounds,
-and round 4 with 63dcab1's; a clean `make` of 63dcab1 has not been run.
-The runs are listed in the runs table (runs/).
+channel between the bands. E13 is run R2 (RTL of commit d128f02, placement P8
+with the slot stacks 0.48 um apart) repaired by the five rounds of the
+post-route ECO stage. Its rounds 1 to 3 are E5's, run with the stage of
+commit 3c1c9b2, round 4 ran with commit 7645180 and round 5 with commit
+7166faa, each by hand on the previous round's database; the scripts of those
+rounds are unchanged in effect at commit 7166faa. The runs are listed in the
+runs table (runs/).
 
 ## Targets and results
 
-The block is **not signed off**. The whole `signoff run` on E5 gave FAIL with
-27 groups passed and one item failed: port registers more than 50 ps from the
-clock mean at SS (11 of 1,427, worst 63.6 ps). It is listed in
-signoff/pending with the misses of the own checks. Figures are from that run
-unless the row says otherwise.
+The sign-off command gives **SIGNOFF PASS** on run E13 (a whole `signoff run
+--record`, 8 jobs, at commit 2bdb82d): 28 groups passed, none failed. The
+block is still **not signed off** by the project's own rule, for two reasons.
+Two own checks fail: the clock report at FF (SRAM advance up to 103.7 ps
+against 90) and the bus plan (16 of 46 rules). And E13 was built by the
+committed scripts round by round, not by one clean `make signoff`: the clean
+rebuild E14 did not repeat it (its routed database read differently from
+R2's before the ECO, and its ECO ended with setup at -18.5 ps in the stage's
+own extraction), and no sign-off run was made on E14. Figures are from E13's
+sign-off runs unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E5 |
-| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E5 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, E5 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, E5 |
-| Setup at SS, extracted | met | +8.7 ps (func) | signoff slack, E5 |
-| Hold at SS, TT and FF, extracted | met | +4.5 ps at FF | signoff slack, E5 |
-| Port registers (sign-off) | within 50 ps of the clock mean | 63.6 ps at SS (11 registers over), 46.9 ps at TT, 38.6 ps at FF | signoff clocks, E5 |
-| Clock pin slew (sign-off) | at most 60 ps at TT | 45.9 ps | signoff clocks, E5 |
-| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | 62.8 to 104.3 ps; 11 port registers outside at SS, 7 at FF | own clock report, E5 (estimate) |
-| Slew and capacitance | Liberty and SDC limits | met at SS, TT and FF (worst slew 318.7 ps at SS) | signoff electrical, E5 |
-| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 82,688 placed | signoff size, own cell mix, E5 |
-| SLVT share | at most 35% | 0.39% of cells | own cell mix, E5 |
-| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 62.02% routed | S4, E5 |
+| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E13 |
+| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E13 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, E13 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, E13 |
+| Setup at SS, extracted | met | +2.0 ps (func) | signoff slack, E13 |
+| Hold at SS, TT and FF, extracted | met | +4.3 ps at FF | signoff slack, E13 |
+| Port registers (sign-off) | within 50 ps of the clock mean | 27.9 ps at SS, 24.5 ps at TT, 22.1 ps at FF | signoff clocks, E13 |
+| Clock pin slew (sign-off) | at most 60 ps at TT | 45.2 ps | signoff clocks, E13 |
+| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | 63.7 to 103.7 ps; port registers within 27.9 ps at SS and 22.1 ps at FF | own clock report, E13 (estimate) |
+| Slew and capacitance | Liberty and SDC limits | met at SS, TT and FF (worst slew 316.1 ps at SS) | signoff electrical, E13 |
+| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 82,724 placed | signoff size, E13 |
+| SLVT share | at most 35% | 0.42% of cells (346 of 82,724) | own cell mix, E13 |
+| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 62.03% routed | S4, E13 |
 | Global route overflow | none | 0 | G5 (R2's placement) |
-| Routing check | no marker | pass, 0 markers | signoff routing, E5 |
-| Antennas | none | kit has no rules (N/A) | signoff antenna, E5 |
-| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E5 |
-| DRC deck | ASAP7: no class of error beyond a stock block's | pass on 72 of 360 windows of the stream with the router's patches | signoff drc, E5 |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E5 |
-| Placement, macros, grid | pass | pass | signoff layout group, E5 |
-| Power | from the workload | 123.9 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E5 |
-| Static IR drop | at most 3% per rail | 1.60% VDD, 1.35% VSS, fed from the M9 pins (estimate) | signoff ir, E5 |
-| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E5 |
-| SDC, constrained, exceptions | pass | pass | signoff, E5 |
-| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E5 |
-| Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, E5 |
-| Bus plan | placed design follows it | 30 of 46 rules on P8 (E5's placement); 46 of 46 on P7, which did not finish global routing | own check |
+| Routing check | no marker | pass, 0 markers | signoff routing, E13 |
+| Antennas | none | kit has no rules (N/A) | signoff antenna, E13 |
+| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E13 |
+| DRC deck | ASAP7: no class of error beyond a stock block's | pass, 0 violations (31,810 markers in the rules that stock blocks also break) | signoff drc, E13 |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E13 |
+| Placement, macros, grid | pass | pass | signoff layout group, E13 |
+| Power | from the workload | 123.9 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E13 |
+| Static IR drop | at most 3% per rail | 1.60% VDD, 1.35% VSS, fed from the M9 pins (estimate) | signoff ir, E13 |
+| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E13 |
+| SDC, constrained, exceptions | pass | pass | signoff, E13 |
+| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E13 |
+| Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, E13 |
+| Bus plan | placed design follows it | 30 of 46 rules on P8 (E13's placement); 46 of 46 on P7, which did not finish global routing | own check |
 
 Figures that rest on the SRAM views are estimates, because the SRAM Liberty is
 typical-only and is derated by 10% at every corner. runs/signoff.csv holds the
-main figures of E5's `--record` run, which later runs are held to.
+main figures of E13's `--record` run, which later runs are held to.
 
 ## RTL freeze
 
@@ -88,29 +94,35 @@ Closed:
 - the status record registers (RTL freeze commit), which took the worst
   global-route slack from -70.7 to -31.9 ps (run record "Status record
   registers");
-- the flow from synthesis to GDS, rebuilt by `make` from a clean folder: scan
-  swap and stitch, clock tree with the SRAM taps and the port-register
-  branches, global route with repair and a full reroute, detailed route,
-  fill, a post-route ECO in four rounds on extracted parasitics, extraction
-  and a GDS stream that keeps every routed shape;
-- on E5, every sign-off group but the port skew item: timing in both modes,
-  slew and capacitance, routing check, DRC deck, LVS, IR drop, power, bench
-  on the netlists, equivalence (run record "Post-route ECO of R2");
-- runs/signoff.csv from a `--record` run of E5;
+- the flow from synthesis to GDS, run by `make` stage by stage: scan swap
+  and stitch, clock tree with the SRAM taps and the port-register branches,
+  global route with repair and a full reroute, detailed route, fill, a
+  post-route ECO in five rounds on extracted parasitics, extraction and a GDS
+  stream that keeps every routed shape;
+- SIGNOFF PASS on E13: timing in both modes, port skew, slew and
+  capacitance, routing check, DRC deck, LVS, IR drop, power, bench on the
+  netlists, equivalence, coverage, mutants and the record (run record
+  "Post-route ECO of R2");
+- runs/signoff.csv from E13's `--record` run;
 - the hand-off views (`make views`): GDS, LEF abstract, one Liberty model per
   corner, netlist, SPEF and the two SDCs;
 - the own checks, each seen to fail on a bad input: clock report, scan shift
   simulation, latency and four-state check on a netlist, cell mix and
-  outline, bus plan and floorplan checks.
+  outline, bus plan and floorplan checks;
+- CI: the last landing's CI run passed in 846 s, within the 20-minute aim.
 
 Open:
-- port registers over the 50 ps window at SS: 11 registers under leaf
-  buffers of the tree itself, worst `status_valid` at 63.6 ps (E5); the
-  trial E6 moved their clock pins to leaves that reach the mean but took
-  leaves behind other clock gates, which broke the function, so it is not
-  kept, and a move within the same gate's branch has not run;
-- the own clock targets: port registers within 30 ps (11 outside at SS, 7 at
-  FF) and the SRAM advance at FF (up to 104.3 ps against 90);
+- a clean `make signoff` that repeats E13: every stage report of E14
+  through detailed routing matched R2's but for run times, yet its routed
+  database read differently before the ECO (setup -19.4 against -21.9 ps,
+  53 slew pins against 45; the cause is not shown), and its ECO then ended at -18.5 ps on the `status_ready` path into
+  `status_queue.used[5]`, with one slew pin over the limit (no sign-off run
+  was made on it);
+- the ECO stage's hold repair on the `status_ready` input: its delay cells
+  cost the input's setup paths up to 186 ps in E14's second round, and the
+  rounds that follow recover it only in part;
+- the own clock target for the SRAM advance at FF (up to 103.7 ps against
+  90);
 - the bus plan in the placement: the station regions of commit 444defe (P7)
   follow it, but no placement with them finished global routing on the
   current floorplan, so the stage places without them and breaks 16 rules;
@@ -118,11 +130,14 @@ Open:
   kept at 16.
 
 Known weaknesses:
-- the ECO stage's repair sees no wire on the nets it creates, which is why
-  it runs in rounds; in E4 the second round's delay cell on the
-  `status_ready` input lost 123 ps after routing and a third round was needed;
+- the ECO stage's repair sees no wire on the nets it creates or rewires, which
+  is why it runs in rounds and why the final round repairs setup by Vt and
+  size alone; its slack after routing has differed from the repair's estimate
+  by up to 13 ps in the final round (E10);
 - the ECO stage's "after" slack keeps the clock mean from before its repair,
   so it can differ from a fresh reading (E4 round 2: -82.2 against -106.2 ps);
+- the routed database did not repeat exactly from a clean folder (E14
+  against R2), and the ECO rounds magnify the difference;
 - the cause of E3's stop in the incremental route (DRT-1231) is not shown:
   it did not recur once the ECO stage set the routing layers before the
   incremental global route and ran pin access itself, and the access point
@@ -138,7 +153,6 @@ Known weaknesses:
 - the netlist latency check copies the bench's inputs to the netlist every
   50 ps, because Verilator 5.046 did not always re-evaluate logic behind an
   input written through the bench's interface;
-- CI takes about 27 minutes, over the 20 that it aims at;
 - the bench drives its inputs a tenth of a period after the falling edge;
   the Python reference model does not model the late reset release; the
   bench can drop a waiting directed expectation at a reset without a
@@ -158,7 +172,7 @@ Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn scan place cts groute route eco final gds` | flow stages, each saving a checkpoint in build/flow |
 | `make views` | the hand-off views in build/flow/views |
-| `make signoff` | the whole flow to GDS and the views, then the own checks and the full `signoff run` (about 3 hours from a clean folder) |
+| `make signoff` | the whole flow to GDS and the views, then the own checks and the full `signoff run` (about 4 hours from a clean folder) |
 | `make own-checks` | clock report, scan shift simulation, latency and four-state check on the final netlist, cell mix and outline, bus plan |
 | `make picture` | the layout picture in runs/ from the routed database |
 | `make model` | the Murphi models (outside CI) |
