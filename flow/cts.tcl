@@ -212,7 +212,9 @@ foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
     lappend port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   }
 }
-set port_registers [lsort -unique $port_registers]
+# Sorted by name, because database handles sort by address, which changes from run to run, and the order of the
+# branch moves below sets the order of the pins on the tree's nets (runs R2 and E14 differed there).
+set port_registers [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $port_registers]
 
 # The input pin of the branch that a clock pin hangs from: the first leaf buffer or clock gate whose own input
 # comes from the ungated tree.
