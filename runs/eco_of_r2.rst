@@ -340,6 +340,18 @@ late leaves as in E7 and drove them from the same nets.
 
 The own-checks step of ``make signoff`` then found the ECO stamp older than
 the moved scripts and began the ECO again. The run was stopped there, so no
-sign-off run was made on E14. A clean ``make signoff`` that repeats E13 is
-therefore still open, and so is the cause of the difference between E14's
-and R2's routed databases.
+sign-off run was made on E14, and a clean ``make signoff`` that passes is
+still open.
+
+The first database that differed was the clock tree's. Written as DEF, R2's
+and E14's differ in one line, the pin order of one tree net::
+
+    <     - delaynet_26_clk ( clkbuf_leaf_1_clk_regs A ) ( clkbuf_leaf_4_clk_regs A ) ( clkbuf_leaf_3_clk_regs A ) ...
+    >     - delaynet_26_clk ( clkbuf_leaf_2_clk_regs A ) ( clkbuf_leaf_90_clk_regs A ) ( clkbuf_leaf_1_clk_regs A ) ...
+
+The clock tree stage sorted its port registers as database handles, whose
+text is a memory address, and that order sets the order of its branch moves.
+Commit 5fad721 sorts them by name. Two runs of the stage from P8 in separate
+clones then wrote byte-identical databases. The flow of that commit has not
+been run past global routing, so ``make`` now builds a layout other than
+E13's.

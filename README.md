@@ -28,8 +28,9 @@ The sign-off command gives **SIGNOFF PASS** on run E13 (a whole `signoff run
 block is still **not signed off** by the project's own rule, for two reasons.
 Two own checks fail: the clock report at FF (SRAM advance up to 103.7 ps
 against 90) and the bus plan (16 of 46 rules). And E13 was built by the
-committed scripts round by round, not by one clean `make signoff`: the clean
-rebuild E14 did not repeat it (its routed database read differently from
+committed scripts round by round, not by one clean `make signoff`, with the
+clock tree stage from before commit 5fad721: the clean rebuild E14 did not
+repeat it (its routed database read differently from
 R2's before the ECO, and its ECO ended with setup at -18.5 ps in the stage's
 own extraction), and no sign-off run was made on E14. Figures are from E13's
 sign-off runs unless the row says otherwise.
@@ -112,12 +113,16 @@ Closed:
 - CI: the last landing's CI run passed in 846 s, within the 20-minute aim.
 
 Open:
-- a clean `make signoff` that repeats E13: every stage report of E14
-  through detailed routing matched R2's but for run times, yet its routed
-  database read differently before the ECO (setup -19.4 against -21.9 ps,
-  53 slew pins against 45; the cause is not shown), and its ECO then ended at -18.5 ps on the `status_ready` path into
+- a clean `make signoff` that passes: every stage report of E14 through
+  detailed routing matched R2's but for run times, yet its routed database
+  read differently before the ECO (setup -19.4 against -21.9 ps, 53 slew
+  pins against 45), and its ECO then ended at -18.5 ps on the `status_ready` path into
   `status_queue.used[5]`, with one slew pin over the limit (no sign-off run
-  was made on it);
+  was made on it). The cause was the clock tree stage, which ordered the
+  port registers by database address, so the pin order on one tree net
+  differed; commit 5fad721 orders them by name, and two runs of the stage
+  then gave identical databases. The flow of that commit has not been run
+  past global routing, so `make` now builds another layout than E13's;
 - the ECO stage's hold repair on the `status_ready` input: its delay cells
   cost the input's setup paths up to 186 ps in E14's second round, and the
   rounds that follow recover it only in part;
@@ -136,8 +141,9 @@ Known weaknesses:
   by up to 13 ps in the final round (E10);
 - the ECO stage's "after" slack keeps the clock mean from before its repair,
   so it can differ from a fresh reading (E4 round 2: -82.2 against -106.2 ps);
-- the routed database did not repeat exactly from a clean folder (E14
-  against R2), and the ECO rounds magnify the difference;
+- the ECO rounds magnify small differences in the routed database (E14
+  against R2), so the stage's result depends on details that no report
+  before it shows;
 - the cause of E3's stop in the incremental route (DRT-1231) is not shown:
   it did not recur once the ECO stage set the routing layers before the
   incremental global route and ran pin access itself, and the access point
