@@ -351,7 +351,8 @@ and E14's differ in one line, the pin order of one tree net::
 
 The clock tree stage sorted its port registers as database handles, whose
 text is a memory address, and that order sets the order of its branch moves.
-Commit 5fad721 sorts them by name. Two runs of the stage from P8 in separate
-clones then wrote byte-identical databases. The flow of that commit has not
-been run past global routing, so ``make`` now builds a layout other than
-E13's.
+Commit 5fad721 sorts them by name. Two runs of the stage and of global
+routing from P8, in separate clones, then wrote byte-identical databases,
+with G5's global-route figures (no overflow, -6.7 ps setup at SS, -11.0 ps
+hold at FF). The flow of that commit has not been run past global routing, so
+``make`` now builds a layout other than E13's.

@@ -121,7 +121,7 @@ Open:
   was made on it). The cause was the clock tree stage, which ordered the
   port registers by database address, so the pin order on one tree net
   differed; commit 5fad721 orders them by name, and two runs of the stage
-  then gave identical databases. The flow of that commit has not been run
+  and of global routing then gave identical databases with G5's figures. The flow of that commit has not been run
   past global routing, so `make` now builds another layout than E13's;
 - the ECO stage's hold repair on the `status_ready` input: its delay cells
   cost the input's setup paths up to 186 ps in E14's second round, and the
