@@ -15,7 +15,7 @@ set final_round 5
 set eco_input [dict get [list 1 $route_db 2 $build_dir/9_eco_1.odb 3 $build_dir/9_eco_2.odb \
   4 $build_dir/9_eco_3.odb 5 $build_dir/9_eco_4.odb] $round]
 set eco_db [dict get [list 1 $build_dir/9_eco_1.odb 2 $build_dir/9_eco_2.odb 3 $build_dir/9_eco_3.odb \
-  4 $build_dir/9_eco_4.odb 5 $build_dir/9_eco.odb] $round]
+  4 $build_dir/9_eco_4.odb 5 $build_dir/9_eco_5.odb] $round]
 
 read_checkpoint $eco_input
 set ::clock_tree_built 1
