@@ -352,6 +352,13 @@ Static IR drop is at most 3% per rail, with the SRAMs at full read rate:
 29.2 mW in all. SLVT stays under 35% of cells because synthesis maps to LVT
 and only timing repair may use SLVT.
 
+The last ECO round repairs slew before it routes, so its routing can still
+leave a load over the 320 ps limit at SS. A step on the routed wires then gives
+the driver of every load above 304 ps (95% of the limit) the SLVT cell of the
+same size. Its pins are the same, so no wire moves and the extracted
+parasitics stay valid. The 5% margin covers the difference between our
+extraction and that of the sign-off command.
+
 Verification
 ------------
 
