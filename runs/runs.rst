@@ -51,6 +51,13 @@ E18   d128f02   bb8aff3   GDS         +8.7       0         +5.6       -        0
 E19   d128f02   work tree ECO round 4 -65.0      -238      +1.7       -        0     8,707
 E20   d128f02   7ff94ec   ECO round 4 failed     -         -          -        -     8,707
 E21   d128f02   63adfd8   GDS         +10.2      0         +4.3       -        0     8,707
+E22a  d128f02   a0e0b90   GDS         +10.2      0         +4.3       -        0     8,707
+P9a   d128f02   work tree clock tree  -12.3      -21       -15.7      stopped  -     8,707
+P9b   d128f02   work tree global rt.  -770.7     -         -          33,437   -     8,707
+P9c   d128f02   work tree placement   -          -         -          -        -     8,707
+P9d   d128f02   work tree placement   -          -         -          -        -     8,707
+R5    d128f02   9fbcf7c   det. route  -21.8      -76       -7.9       0        0     8,707
+E23   d128f02   9fbcf7c   GDS         +10.2      0         +4.3       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -119,6 +126,16 @@ E21   d128f02   63adfd8   GDS         +10.2      0         +4.3       -        0
   round 4 of commit 7ff94ec on E18's third round, which stopped in repair.
   E21 is rounds 4 and 5 of commit 63adfd8 on E18's third round, carried to
   GDS and through ``make signoff``; its slack is the sign-off command's.
+- E22a, R5 and E23 ("Slew after the last routing"): E22a ran the slew step of
+  commit a0e0b90 on a copy of E21's folder and then ``make signoff``. R5 and
+  E23 are one ``make signoff`` of commit 9fbcf7c in a fresh clone from an
+  empty build folder, not interrupted; R5's slack is the ECO stage's
+  extraction before round 1, E22a's and E23's the sign-off command's.
+- P9a to P9d ("Stations placed by script"): placements with the station
+  registers moved into their ranges and fixed, from a work tree on E21's scan
+  database. P9a's slack is the clock tree stage's, P9b's is from a congested
+  trial global route with ideal clocks, and its overflow is the sum of the
+  horizontal and vertical overflow in the router's congestion report.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

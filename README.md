@@ -11,65 +11,58 @@ flat ASAP7 block at 1.0 GHz with 22 SRAM macros.
 
 ![Routed tdi_lock](runs/layout.png)
 
-The picture is the routed design of run E18: the ways and tables at the west
+The picture is the routed design of run E23: the ways and tables at the west
 end of the two macro bands, the 16 range slots along them, and the central
-channel between the bands. E18 is one `make signoff` of commit bb8aff3 in a
-clean clone from an empty build folder (RTL of commit d128f02): synthesis,
-the flow to GDS with the five rounds of the post-route ECO stage, the views,
-the own checks and the whole sign-off run, without a stop or a hand edit, in
-212 minutes. It repeats the figures of the earlier run E17 to the digit. The
-runs are listed in the runs table (runs/).
+channel between the bands. E23 is one `make signoff` of commit 9fbcf7c in a
+fresh clone from an empty build folder (RTL of commit d128f02): synthesis,
+the flow to GDS with the five rounds of the post-route ECO stage and the slew
+step after them, the views, the own checks and the whole sign-off run,
+without a stop or a hand edit, in 228 minutes. The runs are listed in the
+runs table (runs/).
 
 ## Targets and results
 
-The sign-off command gives **SIGNOFF PASS** on run E18 (`signoff run`, 4
-jobs, from `make signoff`): 28 groups passed, none failed. The block is still
-**not signed off** by the project's own rule, because two own checks fail:
-the clock report at FF (SRAM advance up to 103.3 ps against 90) and the bus
-plan (16 of 46 rules). Figures are from E18's run at commit bb8aff3 unless
-the row says otherwise.
-
-The latest commit's flow differs from E18's in the ECO's closing round, which
-now drives off-target SRAM taps from other tree buffers (commit 63adfd8). Its
-run E21 (rounds 4 and 5 on E18's third round, then `make signoff`) passes
-the own clock report, but the sign-off command fails one pin: `_080718_/A`
-at 324 ps against the 320 ps slew limit at SS, on a net that the last ECO
-round routed after its last repair. That miss stands in signoff/pending, and
-E18 stays the signed-off database.
+The sign-off command gives **SIGNOFF PASS** on run E23 (`signoff run`, 4
+jobs, from `make signoff`): 28 groups passed, none failed. Every own check
+passes but one, the bus plan (16 of 46 rules), so the block is still **not
+signed off** by the project's own rule. Three placements that follow the bus
+plan failed global routing or timing, and the miss stands in signoff/pending
+with their figures. Figures are from E23's run at commit 9fbcf7c unless the
+row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E18 |
-| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E18 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, E18 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, E18 |
-| Setup at SS, extracted | met | +8.7 ps (func) | signoff slack, E18 |
-| Hold at SS, TT and FF, extracted | met | +5.6 ps at FF | signoff slack, E18 |
-| Port registers (sign-off) | within 50 ps of the clock mean | 28.6 ps at SS, 25.0 ps at TT, 22.5 ps at FF | signoff clocks, E18 |
-| Clock pin slew (sign-off) | at most 60 ps at TT | 45.5 ps | signoff clocks, E18 |
-| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | 63.4 to 103.3 ps (fail); port registers within 28.6 ps at SS and 22.5 ps at FF. E21: 49.8 to 84.5 ps (pass), port registers within 23.7 and 20.1 ps | own clock report, E18 and E21 (estimate) |
-| Slew and capacitance | Liberty and SDC limits | met at SS, TT and FF (worst slew 318.2 ps at SS) | signoff electrical, E18 |
-| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 82,718 placed | signoff size, E18 |
-| SLVT share | at most 35% | 0.29% of cells (244 of 82,718) | own cell mix, E18 |
-| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 62.05% routed | S4, E18 |
-| Global route overflow | none | 0 | R4 (repeats G5) |
-| Routing check | no marker | pass, 0 markers | signoff routing, E18 |
-| Antennas | none | kit has no rules (N/A) | signoff antenna, E18 |
-| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E18 |
-| DRC deck | ASAP7: no class of error beyond a stock block's | pass, 0 violations (31,791 markers in the rules that stock blocks also break) | signoff drc, E18 |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E18 |
-| Placement, macros, grid | pass | pass | signoff layout group, E18 |
-| Power | from the workload | 124.0 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E18 |
-| Static IR drop | at most 3% per rail | 1.60% VDD, 1.35% VSS, fed from the M9 pins (estimate) | signoff ir, E18 |
-| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E18 |
-| SDC, constrained, exceptions | pass | pass | signoff, E18 |
-| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E18 |
-| Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, E18 |
-| Bus plan | placed design follows it | 30 of 46 rules on P8 (the placement of E13, E17 and E18); 46 of 46 on P7, which did not finish global routing | own check |
+| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E23 |
+| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E23 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, E23 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, E23 |
+| Setup at SS, extracted | met | +10.2 ps (func) | signoff slack, E23 |
+| Hold at SS, TT and FF, extracted | met | +4.3 ps at FF | signoff slack, E23 |
+| Port registers (sign-off) | within 50 ps of the clock mean | 23.7 ps at SS, 20.3 ps at TT, 20.1 ps at FF | signoff clocks, E23 |
+| Clock pin slew (sign-off) | at most 60 ps at TT | 45.3 ps | signoff clocks, E23 |
+| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | 49.8 to 84.5 ps; port registers within 23.7 ps at SS and 20.1 ps at FF | own clock report, E23 (estimate) |
+| Slew and capacitance | Liberty and SDC limits | met at SS, TT and FF (worst slew 300.8 ps at FF, 292.7 ps at SS) | signoff electrical, E23 |
+| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 82,788 placed | signoff size and own cell mix, E23 |
+| SLVT share | at most 35% | 0.30% of cells (248 of 82,788) | own cell mix, E23 |
+| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 62.07% routed | S4, E23 |
+| Global route overflow | none | 0 | R5 (repeats G5) |
+| Routing check | no marker | pass, 0 markers | signoff routing, E23 |
+| Antennas | none | kit has no rules (N/A) | signoff antenna, E23 |
+| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E23 |
+| DRC deck | ASAP7: no class of error beyond a stock block's | pass | signoff drc, E23 |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E23 |
+| Placement, macros, grid | pass | pass | signoff layout group, E23 |
+| Power | from the workload | 124.0 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E23 |
+| Static IR drop | at most 3% per rail | 1.60% VDD, 1.35% VSS, fed from the M9 pins (estimate) | signoff ir, E23 |
+| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E23 |
+| SDC, constrained, exceptions | pass | pass | signoff, E23 |
+| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E23 |
+| Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, E23 |
+| Bus plan | placed design follows it | 30 of 46 rules on P8 (the placement of E18, E21 and E23); 46 of 46 on P9a, whose global route congested west of 80 um | own check, E23 and P9a |
 
 Figures that rest on the SRAM views are estimates, because the SRAM Liberty is
 typical-only and is derated by 10% at every corner. runs/signoff.csv holds the
-main figures of E13's `--record` run, which later runs are held to; E18's
+main figures of E13's `--record` run, which later runs are held to; E23's
 record check passed against it.
 
 ## RTL freeze
@@ -101,7 +94,8 @@ Closed:
 - the flow from synthesis to GDS, run by `make` stage by stage: scan swap
   and stitch, clock tree with the SRAM taps and the port-register branches,
   global route with repair and a full reroute, detailed route, fill, a
-  post-route ECO in five rounds on extracted parasitics, extraction and a GDS
+  post-route ECO in five rounds on extracted parasitics with a slew step
+  after the last routing, extraction and a GDS
   stream that keeps every routed shape;
 - a clock tree and global route that repeat exactly (commit 5fad721, runs G5
   and R3);
@@ -109,34 +103,39 @@ Closed:
   their Steiner trees (commits 7a21669 and ec14599); the hold repair on the
   `status_ready` input no longer costs its setup paths (E15: -186.4 ps in
   E14's second round, +5.4 ps with the estimate);
-- SIGNOFF PASS on E18, as on E13 and E17 before it: timing in both modes,
-  port skew, slew and capacitance, routing check, DRC deck, LVS, IR drop,
-  power, bench on the netlists, equivalence, coverage, mutants and the record
-  (run record "Clean rebuild with estimated ECO wires");
+- SIGNOFF PASS on E23, as on E13, E17 and E18 before it: timing in both
+  modes, port skew, slew and capacitance, routing check, DRC deck, LVS, IR
+  drop, power, bench on the netlists, equivalence, coverage, mutants and the
+  record (run record "Slew after the last routing");
 - one uninterrupted `make signoff` of a single commit from an empty folder
-  (E18, commit bb8aff3, 212 minutes), which repeats E17;
+  (E23, commit 9fbcf7c, 228 minutes); E18 (commit bb8aff3) did the same
+  before the SRAM tap and slew steps;
+- the own clock targets: the ECO's closing round drives off-target SRAM taps
+  from other tree buffers (commit 63adfd8, record "SRAM taps in the closing
+  round"), and E23 meets the SRAM advance at FF (49.8 to 84.5 ps against 45
+  to 90) with the port registers within 23.7 ps;
+- the slew left by the last ECO routing: a step after it gives the drivers of
+  loads over 304 ps their SLVT twin on the routed wires (commit a0e0b90);
 - runs/signoff.csv from E13's `--record` run;
 - the hand-off views (`make views`): GDS, LEF abstract, one Liberty model per
   corner, each written in a run of its own, netlist, SPEF and the two SDCs;
 - the own checks, each seen to fail on a bad input: clock report, scan shift
   simulation, latency and four-state check on a netlist, cell mix and
   outline, bus plan and floorplan checks;
-- CI: `.ci/run` with an empty HOME passed in 803 s on a clone of commit
-  a3978ac, within the 20-minute aim.
+- CI: `.ci/run` with an empty HOME passed in 1,093 s on a clone of commit
+  9fbcf7c, with E23 running beside it on the same machine.
 
 Open:
-- the own clock target for the SRAM advance at FF, missed by E18 (up to
-  103.3 ps against 90). Commit 63adfd8 adds a step to the ECO's closing round
-  that drives off-target SRAM taps from another tree buffer (record "SRAM
-  taps in the closing round"), and its run E21 passes the clock report at
-  49.8 to 84.5 ps. E21 fails the sign-off slew check on one pin (324 against
-  320 ps at SS), routed by the last ECO round after its last repair; a step
-  that sizes up such drivers after that routing is still to be written. E21
-  is also not one clean run: its rounds 4 and 5 ran by hand on a copy of
-  E18's folder, and its ECO stamp was written by the stamp script;
-- the bus plan in the placement: the station regions of commit 444defe (P7)
-  follow it, but no placement with them finished global routing on the
-  current floorplan, so the stage places without them and breaks 16 rules;
+- the bus plan in the placement. Three attempts missed it: station regions
+  on the first floorplan (P5a to P5c), the same regions on the current one
+  (P6 to P7b), and station registers moved into their ranges and fixed by a
+  script (P9a to P9d, record "Stations placed by script"). The last met all
+  46 rules and gave better timing at placement, but global routing congested
+  west of 80 um with the status queue in the west zone. The flow therefore
+  places without them and breaks 16 rules, and the miss stands in
+  signoff/pending with these figures. Meeting it needs the queue out of the
+  west zone or a smaller queue there, a change to the frozen design or its
+  plan;
 - the cell count, about 1.5 times the plan's estimate, with `RANGE_SLOTS`
   kept at 16.
 
@@ -156,6 +155,9 @@ Known weaknesses:
   so a tap left on a buffer that another tap leaves comes earlier than
   measured (E19: range slot 3 at 85.8 ps); a second pass on estimated wires
   stopped repair with EST-0104 (E20) and is not in the flow;
+- the slew step only swaps a driver for its SLVT twin; a slow load whose
+  driver is already SLVT or a port is reported as left and is not repaired,
+  and the step's own timing summary covers the functional mode only;
 - `repair_timing` switches the parasitics source to detailed routing once
   the design is routed, so a round in which design repair changes nothing
   can still stop on a net without parasitics (EST-0104); it has not happened
