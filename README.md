@@ -122,8 +122,8 @@ Closed:
 - the own checks, each seen to fail on a bad input: clock report, scan shift
   simulation, latency and four-state check on a netlist, cell mix and
   outline, bus plan and floorplan checks;
-- CI: `.ci/run` with an empty HOME passed in 1,093 s on a clone of commit
-  9fbcf7c, with E23 running beside it on the same machine.
+- CI: `.ci/run` with an empty HOME passed in 923 s on a clone of commit
+  c1d17fd, within the 20-minute aim.
 
 Open:
 - the bus plan in the placement. Three attempts missed it: station regions
