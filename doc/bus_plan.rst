@@ -7,11 +7,13 @@ for most of its length. This plan gives, for each wide bus and for the credit
 path, the registers that carry it, the part of the core in which each of them
 is placed, and the layers and channels that its wires use. It applies from
 RTL freeze, with the outline of the tdi_lock specification, Floorplan. Its
-measured figures come from the placement of the commit d128f02 RTL, run P4.
-``flow/check_bus_plan.py`` holds a placed database to the plan. The placement
-stage does not set the regions below at present (see Placement regions), so
-the placed design breaks 16 of the rules, and the miss stands in
-signoff/pending.
+measured figures come from the placements of the commit d128f02 RTL, runs P4
+and P10a. ``flow/check_bus_plan.py`` holds a placed database to the plan, and
+the placement stage fixes the registers of every station inside its region
+for a second global placement (see Placement of the stations).
+
+The plan was revised once after RTL freeze, for the status queue, on the
+evidence of the global route of run P9b (see Revision of the status queue).
 
 Positions are x coordinates in um from the west edge of the die. A register's
 position is the centre of its cell.
@@ -59,17 +61,17 @@ therefore estimates.
 Function                                             Cells (um2) Planned section
 ==================================================== =========== =====================
 payload rank 1                                       295         west edge
-status queue and grant                               1,376       west zone
+status queue and grant                               1,376       ways to west slot pair
 configuration decode, port buffers                   217         west zone
-stash                                                1,265       ways and tables
+stash                                                1,265       west zone
 payload ranks 2 to 6                                 2,016       ways to east slot pair
 range compares, page copies, SRAM input logic        749         slot field
 drain tracker                                        2,362       east zone
 payload ranks 7 to 9, status records, credit         1,368       east zone
 ==================================================== =========== =====================
 
-This fills the west zone to 1,888 of 2,437 um2, the sections from the ways to
-the east slot pair to 4,030 of 4,535 um2 and the east zone to 3,730 of 4,757
+This fills the west zone to 1,777 of 2,437 um2, the sections from the ways to
+the east slot pair to 4,141 of 4,535 um2 and the east zone to 3,730 of 4,757
 um2. Clock gates, taps and the rest (about 390 um2) are spread over the core.
 
 The specification, Floorplan, places payload ranks 1 to 4 in the west zone
@@ -77,9 +79,10 @@ and ranks 6 to 9 in the east zone. With the status queue and the decode, ranks
 1 to 4 would put 3,206 um2 into a zone that takes 2,437 um2, before the stash.
 We therefore place each rank beside the stage that it feeds, as the Region
 column of the specification, Pipeline, already does. Rank 6 then sits in the
-slot field with the decision. The stash goes east of the west zone next to
-the ways, where its result is merged at stage 2, and the west zone keeps rank
-1, the queue and the decode.
+slot field with the decision. The first issue of this plan kept the status
+queue in the west zone and moved the stash next to the ways. Since the
+revision the queue lies east of the west zone and the stash stays in it, with
+rank 1 and the decode, beside the ingress logic that feeds it.
 
 Layers and channels
 -------------------
@@ -247,10 +250,11 @@ Status path
 
 The status records are formed in the east zone, by egress and by the drain
 tracker, and each is held in a register there for one cycle before it is
-written into the queue beside the west pins (specification, Status and
-credits). The 77 record bits cross the core east to west in the channel on M4
-and M6. The queue's grant register sits beside the queue, and its one bit
-goes back east to the drain tracker.
+written into the queue (specification, Status and credits). The queue lies
+between the west zone and the slot gap. The 77 record bits run west from the
+east zone to the queue, and the 65 bits of its head run on to the west pins,
+both in the channel on M4 and M6. The queue's grant register sits beside the
+queue, and its one bit goes back east to the drain tracker.
 
 ================ =========================================================== ===== =================
 Station          Registers                                                   Width x (um)
@@ -258,10 +262,31 @@ Station          Registers                                                   Wid
 egress record    ``a_valid``, ``a_response``, ``a_data`` of ``tdi_egress``   66    222.05 to 296.19
 drain record     ``rec_valid``, ``rec_retire``, ``rec_interface``,           11    222.05 to 296.19
                  ``rec_state`` of ``tdi_drain``
-status queue     entries, pointers and counts of ``tdi_status_queue``, its   2,175 2.16 to 40.84
+status queue     entries, pointers and counts of ``tdi_status_queue``, its   2,175 2.16 to 156.77
                  head ``status_data`` and ``status_valid``
-grant            ``grant`` of ``tdi_status_queue``                           1     2.16 to 40.84
+grant            ``grant`` of ``tdi_status_queue``                           1     2.16 to 156.77
 ================ =========================================================== ===== =================
+
+Revision of the status queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first issue of this plan held the queue to the west zone (2.16 to 40.84
+um). Runs P9a to P9d fixed every station in that plan and met all its rules,
+but the global route of P9b ended with 33,437 tracks of overflow on 7,682
+edges, every one of them west of 80 um (record "Stations placed by script").
+The queue's 2,175 registers and their 32-to-1 read multiplexers filled the
+bins at the east end of the west zone to 85 to 92%, beside the 256 data bits
+of each band on their way from rank 2 to rank 3 over the ways.
+
+The queue's position costs no tracks. Its records come from the east zone and
+its head leaves at the west pins, so every cut west of the queue carries its
+65 head bits and every cut east of it the 77 record bits and the grant,
+wherever it lies. Where the placer is free it puts the queue between 53 and
+166 um and the stash in the west zone (runs P8 and P10a, first global
+placement). The revised plan therefore gives the queue and its grant the core
+from the west edge to the slot gap, and the stash the west zone. The head
+then lies up to about 150 um from the status pins, which the 400 ps output
+budget allows (570 ps for the clock-to-output time and the wire at SS).
 
 Credit path
 -----------
@@ -281,69 +306,49 @@ Rank Station      Registers                                    Width x (um)
 The 8 credit bits run in the channel on M4 and M6. The carry stays with the
 sum, and ``own_captured`` comes from egress in the east zone.
 
-Placement regions
------------------
+Placement of the stations
+-------------------------
 
-From commit c150826 to commit 444defe, a regions script sourced by
-``flow/place.tcl`` put the registers of every station into a placement region
-before global placement. It found the section edges from the macro columns
-and the registers as the check does, by clock gate or by name. The script
-was taken out of the flow when no placement with it finished global routing
-on the floorplan with the slot stacks 0.48 um apart (runs P6, P7 and P7b,
-record "Placement with the stacks apart"). The regions below are what it
-set, and what a placement that follows the plan must meet.
+``flow/stations.tcl`` runs inside the placement stage, after a first global
+placement. It finds the section edges from the macro columns and the
+registers of every station as the check does, by clock gate or by name. Each
+register is moved to a free site inside its range and fixed there, global
+placement runs a second time around the fixed registers, and they are free
+again for timing repair and legalization. The logic, the repair buffers and
+the clock tree are never held.
 
-Both placers of the flow keep every cell that is not a member out of a
-region, whatever its type. We tried an inclusive region first. Global
-placement still counted its rows as blocked for all other cells (its fixed
-area grew by 4,248 um2 for a region of 4,449 um2), and detailed placement
-never puts another cell on a region's rows. A region that covered its
-section would leave no room for the logic there, so each region is a comb of
-single rows. With the rows numbered from the south edge of the core, a row
-belongs to a region when its number modulo 12 is one of the region's lanes.
-The rows between the lanes stay free for the logic, the repair buffers and
-the clock tree, none of which joins a region, and a free row is never more
-than a few rows away.
+A payload rank takes a consecutive part of its region, so that every bit runs
+west to east. The parts are split at the pin channels and at the middle of the
+slot gap and of the east zone, and a rank is spread evenly over its part in
+the order of its first placement:
 
-Global placement holds the members of a region to the bounding box of its
-rows and does not see the macros inside that box. A region therefore never
-spans a macro column, and each one lies in a single section of the core, or
-in one half of the east zone.
+==== ================================== =================
+Rank From                               x (um)
+==== ================================== =================
+1    west edge strip                    2.16 to 10.0
+2    to the way pin channel             10.0 to 61.6
+3    to the table pin channel           61.6 to 103.0
+4    to the west slot pin channel       103.0 to 136.1
+5    to the middle of the slot gap      136.1 to 168.7
+6    to the east face of the slots      168.7 to 222.05
+7    first half of the east zone        222.05 to 255.2
+8    second half of the east zone       255.2 to 288.35
+9    east edge strip                    288.35 to 296.19
+==== ================================== =================
 
-============ ==================================================== ================= ===== ====
-Region       Registers                                            x (um)            Lanes Fill
-============ ==================================================== ================= ===== ====
-port_in      rank 1, credit output                                2.16 to 9.99      7     0.46
-status       status queue, grant                                  10.04 to 40.82    5     0.56
-rank_2       rank 2                                               40.88 to 82.24    6     0.41
-rank_3       rank 3                                               82.30 to 115.29   3     0.44
-rank_4       rank 4                                               115.34 to 156.76  6     0.45
-rank_5       rank 5, page copies, merge, west pair results,       156.82 to 180.58  3     0.48
-             credit sum
-rank_6       rank 6, east pair results                            180.63 to 222.05  6     0.46
-rank_7       rank 7                                               222.10 to 255.15  2     0.41
-rank_8       rank 8                                               255.20 to 288.31  2     0.39
-drain        egress record, drain record, drain registers         222.10 to 288.31  1     0.27
-port_out     rank 9, credit pin register                          288.36 to 296.19  7     0.47
-============ ==================================================== ================= ===== ====
+Every other register goes to the free site nearest to where the first
+placement put it, inside its region of the tables above. The sites form a
+grid with a pitch of the widest register over the register share, 0.60, so
+that registers take at most 60% of a row and the logic that feeds them still
+has room beside them. At 0.30 the edge strips could not hold ranks 1 and 9
+(run P10b).
 
-Lanes are counted out of 12, and the fill is the area of the registers over
-the row area of the region. The rows of the ways and of the slot pairs are in
-the central channel only, so the regions of ranks 2, 4 and 6 take half of
-the channel there. The regions of ranks 3 and 5 take a quarter of the rows of the
-tables section and of the slot gap, which have rows south of the tables and
-over the full height of the gap. The status
-queue takes 5 of 12 rows of the west zone and leaves the rest to its own
-logic, the configuration decode and the ingress logic.
-
-Every region lies inside the region that the tables above give its
-stations, so the check is unchanged. The payload ranks take one section
-each, in order from west to east. In the tables above the regions of
-neighbouring ranks overlap, and a first placement with a region for each
-rank over its full span (combs with different lanes where two ranks met)
-left 43 bits stepping west, 35 of them into rank 6 in the slot gap. With
-one section per rank no bit can step west. Ranks 7 and 8 share the east zone
-in the tables above and take its two halves here.
+Two earlier methods missed. Placement regions (odb regions of single rows,
+commits c150826 to 444defe) made the placer diverge or left global routing
+unfinished on the current floorplan (runs P5a to P7b, records "Placement
+regions for the bus plan" and "Placement with the stacks apart"). Fixed
+stations with the first issue of this plan met every rule but overflowed in
+global routing with the queue in the west zone (runs P9a to P9d).
 
 Check
 -----

@@ -26,7 +26,7 @@ SECTION_TOLERANCE_UM = 0.5
 # half flop widths, because legalization beside a halo can push a flop over the edge.
 TOLERANCE_UM = 2.0
 
-WEST_ZONE = (CORE[0], WAYS)
+WEST_HALF = (CORE[0], GAP[0])   # west zone to the west slot pair, the status queue's region
 EAST_ZONE = (EAST, CORE[1])
 SLOT_FIELD = (SLOTS, EAST)
 
@@ -64,8 +64,8 @@ STATIONS = [
     ("status", "egress record", ("names", r"a_valid|a_response|a_data\[\d+\]"), 66, EAST_ZONE),
     ("status", "drain record", ("names", r"(drain\.)?(rec_valid|rec_retire|rec_interface\[\d\]|rec_state\[\d\])|"
                                          r"completion\[([0-6]|3[23])\]"), 11, EAST_ZONE),
-    ("status", "queue", ("names", r"status_queue\..*|status_data\[\d+\]|status_valid"), 2175, WEST_ZONE),
-    ("status", "grant", ("names", r"(drain\.|status_queue\.)?grant"), 1, WEST_ZONE),
+    ("status", "queue", ("names", r"status_queue\..*|status_data\[\d+\]|status_valid"), 2175, WEST_HALF),
+    ("status", "grant", ("names", r"(drain\.|status_queue\.)?grant"), 1, WEST_HALF),
     ("credit", "pin register", ("names", r"credit\.(credit_captured\[\d\]|own_captured)"), 9, (EAST_EDGE, CORE[1])),
     ("credit", "sum", ("names", r"credit\.(station_credit\[\d\]|carry\[\d\])"), 18, (SLOTS, GAP[1])),
     ("credit", "output", ("names", r"credit_out\[\d\]"), 8, (CORE[0], WEST_EDGE)),

@@ -44,6 +44,20 @@ set density [format %.2f [expr {$row_utilization + 0.10}]]
 global_placement -timing_driven -routability_driven -density $density -routability_target_rc_metric 1.08
 stage_done global_placement
 
+# BUS PLAN STATIONS
+# The registers of every bus plan station are fixed inside their regions, and global placement runs again around
+# them. Regions as placement constraints made the placer diverge, so the registers are only held for the second
+# run and are free again for repair and legalization.
+set register_share 0.60
+source $flow_dir/stations.tcl
+stage_done stations
+
+global_placement -timing_driven -routability_driven -density $density -routability_target_rc_metric 1.08
+foreach inst $station_registers {
+  $inst setPlacementStatus PLACED
+}
+stage_done global_placement_stations
+
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 stage_done scan_stitch
