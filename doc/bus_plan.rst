@@ -46,7 +46,9 @@ the span from 115.34 to 222.05 um.
 Two narrow strips serve the port registers. The tdi_lock specification,
 Budgets at SS, puts the first rank of an input and the last rank of an output
 within 10 um of the pins, so the west edge strip is 2.16 to 10.0 um and the
-east edge strip 288.35 to 296.19 um.
+east edge strip 288.35 to 296.19 um. The status port is the exception. Its
+head registers and the registers that ``status_ready`` reaches belong to the
+status queue and follow its region (see Status path).
 
 Area decides the regions
 ------------------------
@@ -70,9 +72,27 @@ drain tracker                                        2,362       east zone
 payload ranks 7 to 9, status records, credit         1,368       east zone
 ==================================================== =========== =====================
 
-This fills the west zone to 1,777 of 2,437 um2, the sections from the ways to
-the east slot pair to 4,141 of 4,535 um2 and the east zone to 3,730 of 4,757
-um2. Clock gates, taps and the rest (about 390 um2) are spread over the core.
+This fills the west zone to 1,777 of 2,437 um2 and the east zone to 3,730 of
+4,757 um2. Clock gates, taps and the rest (about 390 um2) are spread over the
+core. West of the slot gap, which also holds the queue, ranks 2 to 4, part of
+rank 5 and the compares of the west slot pair, the estimate comes to about
+5,160 of 4,996 um2, so that half of the core is the fuller one. The placement
+of run P11a (after legalization, with the repair buffers) shows the split:
+
+================ ============== ============= =======
+Section          Row area (um2) Cells (um2)   Density
+================ ============== ============= =======
+west zone        4,275          1,941         0.45
+ways             1,186          601           0.51
+tables           2,215          1,288         0.58
+west slot pair   1,052          674           0.64
+slot gap         2,377          983           0.41
+east slot pair   1,052          326           0.31
+east zone        8,344          4,074         0.49
+================ ============== ============= =======
+
+The west slot pair is the densest section, with rank 4, the first part of
+rank 5, the compares and the east end of the queue.
 
 The specification, Floorplan, places payload ranks 1 to 4 in the west zone
 and ranks 6 to 9 in the east zone. With the status queue and the decode, ranks
@@ -81,8 +101,9 @@ We therefore place each rank beside the stage that it feeds, as the Region
 column of the specification, Pipeline, already does. Rank 6 then sits in the
 slot field with the decision. The first issue of this plan kept the status
 queue in the west zone and moved the stash next to the ways. Since the
-revision the queue lies east of the west zone and the stash stays in it, with
-rank 1 and the decode, beside the ingress logic that feeds it.
+revision the queue may take the core up to the slot gap, and the placer puts
+it east of the west zone. The stash stays in the west zone with rank 1 and the
+decode, beside the ingress logic that feeds it.
 
 Layers and channels
 -------------------
@@ -250,8 +271,8 @@ Status path
 
 The status records are formed in the east zone, by egress and by the drain
 tracker, and each is held in a register there for one cycle before it is
-written into the queue (specification, Status and credits). The queue lies
-between the west zone and the slot gap. The 77 record bits run west from the
+written into the queue (specification, Status and credits). The queue may
+take any part of the core west of the slot gap. The 77 record bits run west from the
 east zone to the queue, and the 65 bits of its head run on to the west pins,
 both in the channel on M4 and M6. The queue's grant register sits beside the
 queue, and its one bit goes back east to the drain tracker.
@@ -455,7 +476,7 @@ Not checked
 - No placement with regions has been routed. P7 and P7b went through the
   clock tree stage, and their global route stage had not finished after 80
   minutes, where that of the placement without regions takes 24.
-- The position of the stash, which this plan moves out of the west zone, is
-  not a bus station and is not checked.
+- The position of the stash, which this plan leaves in the west zone, is not a
+  bus station and is not checked.
 - The track counts of the cuts come from pin boxes before routing, and the
   cell areas by function are estimates.

@@ -162,7 +162,7 @@ the next one carries the number lost. ``status_ready`` never stalls the
 pipeline.
 
 The records are formed in the east zone, by egress and the drain tracker,
-and the queue sits beside the west pins. At first the records were written in
+and the queue lies west of the slot gap, with its head driving the west pins. At first the records were written in
 the cycle in which they were formed. Global routing then put every worst path
 at about -70 ps, from a drain count through the 128-way record selection and
 the queue's room logic to the write enables of the 32 entries (Global route
@@ -294,18 +294,19 @@ scan swap, so the core is 294.03 x 115.02 um and the die 298.35 x 119.34 um
 - Columns face in pairs across a pin channel of about 8 um, in orientations R0
   and MY only, with placement blockages in the channels. The macro pins are on
   M4.
-- The west zone holds ingress, configuration decode, the status queue with
-  its grant register, and credit out. The east zone holds egress, the drain
-  counters, the status record registers, credit in and retire.
-- Each payload rank is placed in one section of the core, in order from west
-  to east: rank 1 within 10 um of the west pins, ranks 2 to 6 under the ways,
-  the tables, the west slot pair, the slot gap and the east slot pair, ranks 7
-  and 8 in the two halves of the east zone and rank 9 within 10 um of the east
-  pins. Four ranks do not fit in the west zone beside the status queue, so the
-  first estimate of ranks 1 to 4 there was dropped. The placement stage does
-  not set these regions at present, because no placement with them finished
-  global routing after the stacks moved apart (tdi_lock bus plan, Placement
-  regions), so the placed design misses part of this rule.
+- The west zone holds ingress with the stash, configuration decode and credit
+  out. The status queue and its grant register may take any part of the core
+  west of the slot gap (tdi_lock bus plan, Revision of the status queue). The east
+  zone holds egress, the drain counters, the status record registers, credit
+  in and retire.
+- The payload ranks are placed in order from west to east: rank 1 within
+  10 um of the west pins, ranks 2 to 6 in consecutive parts of the span from
+  there to the east face of the slots, split at the pin channels and at the
+  middle of the slot gap, ranks 7 and 8 in the two halves of the east zone and
+  rank 9 within 10 um of the east pins. Four ranks do not fit in the west
+  zone, so the first estimate of ranks 1 to 4 there was dropped. The
+  placement stage fixes the registers of each rank in its part for a second
+  global placement (tdi_lock bus plan, Placement of the stations).
 - Pins are on the west and east edges only, on M4 and M6.
 
 Routing and power grid
@@ -342,10 +343,18 @@ slot read, borrow-free 40-bit subtract, 20-bit      240 + 450 + 30 + 30
 compare, local register                             = 750 ps
 drain counter update                                about 300 ps
 input ports (400 and 500 ps budgets)                first rank within 10 um of
-                                                    the pin
+                                                    the pin, but for
+                                                    ``status_ready``
 ``req_out`` (550 ps budget)                         rank 9 within 10 um of the
                                                     pin, 420 ps left
 =================================================== ==========================
+
+``status_ready`` is the one input whose first rank is spread out. It reaches
+the head of the status queue, its read pointer and its counts. The bus plan
+allows them anywhere west of the slot gap, and placement P11a put them
+between 55 and 155 um from the west edge, so its 570 ps go mostly to wire.
+Trial P10d held those registers to the west zone, and the path then missed by
+54.7 ps after the clock tree, against +17.5 ps with the queue left whole.
 
 Static IR drop is at most 3% per rail, with the SRAMs at full read rate:
 2.0 mW for each 256x64, 1.2 mW for each 128x64 and 0.8 mW for the 256x32,

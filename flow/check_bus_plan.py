@@ -23,7 +23,8 @@ EAST_EDGE = 288.35              # 10 um from the east pins
 SECTION_TOLERANCE_UM = 0.5
 
 # A register counts as placed in its region when its centre is at most this far outside, about one and a
-# half flop widths, because legalization beside a halo can push a flop over the edge.
+# half flop widths, because legalization beside a halo can push a flop over the edge. The inner edges of the
+# pin strips are judged exactly, since the port budgets rest on them.
 TOLERANCE_UM = 2.0
 
 WEST_HALF = (CORE[0], GAP[0])   # west zone to the west slot pair, the status queue's region
@@ -379,8 +380,9 @@ def judge_station(checks, name, entry, width, region):
     checks.judge(f"{name} width", entry.get("width") == width, f"{entry.get('width')} against {width}")
     registers = entry.get("registers") or []
     total = sum(count for _, count in registers)
-    outside = sum(count for x, count in registers
-                  if x < region[0] - TOLERANCE_UM or x > region[1] + TOLERANCE_UM)
+    low = region[0] - (0.0 if region[0] == EAST_EDGE else TOLERANCE_UM)
+    high = region[1] + (0.0 if region[1] == WEST_EDGE else TOLERANCE_UM)
+    outside = sum(count for x, count in registers if x < low or x > high)
     detail = f"{total} register{'s' if total != 1 else ''}"
     if outside:
         west, east = entry.get("west", ["?", 0]), entry.get("east", ["?", 0])

@@ -16,7 +16,8 @@ def test_bus_plan_check_fails_on_bad_input():
     assert "FAIL  payload rank 3 width" in result.stdout
     assert "FAIL  payload ranks follow west to east" in result.stdout
     assert "FAIL  status, queue within" in result.stdout
-    assert "43 passed, 3 failed" in result.stdout
+    assert "FAIL  credit, output within" in result.stdout
+    assert "42 passed, 4 failed" in result.stdout
 
 
 def test_bus_plan_check_passes_good_input():
