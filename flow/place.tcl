@@ -48,7 +48,7 @@ stage_done global_placement
 # The registers of every bus plan station are fixed inside their regions, and global placement runs again around
 # them. Regions as placement constraints made the placer diverge, so the registers are only held for the second
 # run and are free again for repair and legalization.
-set register_share 0.60
+set register_share 0.45
 source $flow_dir/stations.tcl
 stage_done stations
 

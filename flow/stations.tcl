@@ -75,8 +75,6 @@ set gap_east [lindex $slot_columns 2 0]
 set slots_east [lindex $slot_columns 3 1]
 set way_channel [channel_centre $way_columns 0]
 set table_channel [channel_centre $table_columns 0]
-set slot_channel [channel_centre $slot_columns 0]
-set gap_centre [expr {($gap_west + $gap_east) / 2.0}]
 
 # The port budgets hold the first rank of an input and the last rank of an output within 10 um of the pins.
 set west_strip [expr {[to_um [$die xMin]] + 10.0}]
@@ -87,15 +85,16 @@ set east_half [expr {($slots_east + $east_strip) / 2.0}]
 set queue_range [list $core_lx $gap_west]
 
 # STATION RANGES
-# Payload ranks take consecutive parts of their bus plan regions, split at the pin channels, so that every bit
-# runs west to east. The other stations keep their bus plan regions.
+# Payload ranks take consecutive parts of their bus plan regions, so that every bit runs west to east. Rank 5
+# keeps out of the west slot pair, whose central channel overflowed in global routing with it there (placements
+# P11a and P11b). The other stations keep their bus plan regions.
 set rank_ranges [list \
   [list $core_lx $west_strip] \
   [list $west_strip $way_channel] \
   [list $way_channel $table_channel] \
-  [list $table_channel $slot_channel] \
-  [list $slot_channel $gap_centre] \
-  [list $gap_centre $slots_east] \
+  [list $table_channel $gap_west] \
+  [list $gap_west $gap_east] \
+  [list $gap_east $slots_east] \
   [list $slots_east $east_half] \
   [list $east_half $east_strip] \
   [list $east_strip $core_ux]]
