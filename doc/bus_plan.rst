@@ -77,22 +77,24 @@ This fills the west zone to 1,777 of 2,437 um2 and the east zone to 3,730 of
 core. West of the slot gap, which also holds the queue, ranks 2 to 4, part of
 rank 5 and the compares of the west slot pair, the estimate comes to about
 5,160 of 4,996 um2, so that half of the core is the fuller one. The placement
-of run P11a (after legalization, with the repair buffers) shows the split:
+of run P12b (after legalization, with the repair buffers) shows the split:
 
 ================ ============== ============= =======
 Section          Row area (um2) Cells (um2)   Density
 ================ ============== ============= =======
-west zone        4,275          1,941         0.45
-ways             1,186          601           0.51
-tables           2,215          1,288         0.58
-west slot pair   1,052          674           0.64
-slot gap         2,377          983           0.41
-east slot pair   1,052          326           0.31
-east zone        8,344          4,074         0.49
+west zone        4,275          1,988         0.46
+ways             1,186          768           0.65
+tables           2,215          1,402         0.63
+west slot pair   1,052          320           0.30
+slot gap         2,377          858           0.36
+east slot pair   1,052          485           0.46
+east zone        8,344          4,080         0.49
 ================ ============== ============= =======
 
-The west slot pair is the densest section, with rank 4, the first part of
-rank 5, the compares and the east end of the queue.
+The ways and the tables are the densest sections, with ranks 2 to 4, the
+queue and the logic of the first stages. The central channel of the west slot
+pair is kept to rank 4 and the compares, because global routing overflowed
+there when the queue or rank 5 shared it (see Placement of the stations).
 
 The specification, Floorplan, places payload ranks 1 to 4 in the west zone
 and ranks 6 to 9 in the east zone. With the status queue and the decode, ranks
@@ -339,30 +341,41 @@ again for timing repair and legalization. The logic, the repair buffers and
 the clock tree are never held.
 
 A payload rank takes a consecutive part of its region, so that every bit runs
-west to east. The parts are split at the pin channels and at the middle of the
-slot gap and of the east zone, and a rank is spread evenly over its part in
-the order of its first placement:
+west to east, and is spread evenly over the free sites of its part in the
+order of its first placement:
 
 ==== ================================== =================
-Rank From                               x (um)
+Rank Part                               x (um)
 ==== ================================== =================
 1    west edge strip                    2.16 to 10.0
 2    to the way pin channel             10.0 to 61.6
 3    to the table pin channel           61.6 to 103.0
-4    to the west slot pin channel       103.0 to 136.1
-5    to the middle of the slot gap      136.1 to 168.7
-6    to the east face of the slots      168.7 to 222.05
+4    to the east face of the west pair  103.0 to 156.77
+5    slot gap                           156.77 to 180.62
+6    east slot pair                     180.62 to 222.05
 7    first half of the east zone        222.05 to 255.2
 8    second half of the east zone       255.2 to 288.35
 9    east edge strip                    288.35 to 296.19
 ==== ================================== =================
 
 Every other register goes to the free site nearest to where the first
-placement put it, inside its region of the tables above. The sites form a
-grid with a pitch of the widest register over the register share, 0.60, so
-that registers take at most 60% of a row and the logic that feeds them still
-has room beside them. At 0.30 the edge strips could not hold ranks 1 and 9
-(run P10b).
+placement put it, inside its region of the tables above. The queue is the
+exception. The stage holds it west of the slot pairs (2.16 to 115.34 um),
+inside its region, so that the central channel of the west slot pair is left
+to rank 4 and the compares. The sites form a
+grid with a pitch of the widest register over the register share, 0.45, so
+that registers take at most 45% of a row and the logic that feeds them still
+has room beside them.
+
+The parts were found in runs P10a to P11b (record "Status queue west of the
+slot gap"). A share of 0.30 left too few sites for rank 3 (P10b). With rank 4
+ending at the west slot pin channel and rank 5 reaching the middle of the slot
+gap, both ranks filled the central channel of the west slot pair, and the
+global route overflowed there by 15 to 48 tracks on the nets between them
+(P10c, P11a, P11b). With rank 5 in the slot gap and the queue still reaching
+into that channel, the first global route had not finished after 33 minutes
+(P12a). With the queue held west of the slot pairs it took 5 minutes and left
+no overflow (P12b).
 
 Two earlier methods missed. Placement regions (odb regions of single rows,
 commits c150826 to 444defe) made the placer diverge or left global routing

@@ -4,12 +4,14 @@ tdi_lock design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it, and a second time later on. The change that
 holds the status records for one cycle in the east zone was reviewed in the
-same way. Each fault below came with a failing case, and all are fixed in the
-specification or the interface note. The last column names the test or run
-that covers the case, or says that it has not been run yet or is not covered.
-The bench runs of the first two tables are those of the sign-off bench check
-at commit 5177fbd, and those of the last table at the commit that adds
-that table. All pass, on the RTL only. No netlist simulation has run.
+same way, and so was the revision of the bus plan that moves the status queue
+out of the west zone. Each fault below came with a failing case, and all but
+R4.3 are fixed in the specification, the interface note, the bus plan or the
+flow. The last column names the test or run that covers the case, or says
+that it has not been run yet or is not covered. The bench runs of the first
+two tables are those of the sign-off bench check at commit 5177fbd, and those
+of the third table at the commit that adds that table. All pass, on the RTL
+only.
 
 Faults found in the plan
 ------------------------
@@ -152,3 +154,39 @@ exactly what the RTL does.
      - Interface 5 completes a drain at the end of 108, and in 109 the lower-numbered interface 2 is chosen under the grant. A transition of interface 5 to error accepted in 109 replaces the waiting locked record, which is never sent, although the specification said that no completion is lost.
      - The specification and the interface note say that the error's record replaces a waiting completion record and answers both transitions. A drain register read that arrives at least 4 cycles before the transition to error shows whether the drain had completed by then.
      - Bench run ``test=drain`` (error replaces the waiting record of interface 27, one error record sent, and reads 4 and 3 cycles before the error for interfaces 34 and 35).
+
+Cases from the status queue revision
+------------------------------------
+
+The revision changes no RTL. The cases concern the bus plan, the placement
+stage and CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R4.1
+     - medium
+     - West of the slot gap the estimates add up to 5,160 um2 of cells against 4,996 um2 at the placer's density of 0.57, while the core east of it stays near 0.41. The west slot pair alone gets 884 um2 against 619 um2, with rank 4 up to its pin channel and most of rank 5 in it.
+     - Rank 4 ends at the slot gap, rank 5 takes the gap and rank 6 the east slot pair. The placement stage holds the queue west of the slot pairs, inside its region. The bus plan gives the measured section densities.
+     - Global routes of P11a and P11b overflowed in the west slot pair's channel, and P12a (the split alone) had not finished its first global route after 33 minutes. P12b (the split with the queue held west of the slot pairs) routed without overflow (record "Status queue west of the slot gap").
+   * - R4.2
+     - medium
+     - A head register at 20 um meets the check's queue region but not the text, which put the queue between the west zone and the slot gap. The specification still put ranks 2 to 6 one per section, the status head outside the 10 um rule was not named, and a stale line moved the stash out of the west zone.
+     - The bus plan and the specification say that the queue may take any part of the core west of the slot gap, name the status port as the exception to the 10 um rule, give the rank parts of the placement stage and leave the stash in the west zone.
+     - Bus plan check on the placements of P11a, P11b, P12a and P12b, 46 of 46 rules on each.
+   * - R4.3
+     - medium
+     - Two global placements lengthen the flow through placement that CI runs, which aims at 20 minutes in all.
+     - None yet. An incremental second placement was not tried.
+     - CI passed in 1,283 s on a clone of commit 01ea688 with two flow runs beside it on the machine, over the aim. Not measured alone.
+   * - R4.4
+     - low
+     - The check widens every region by 2 um, so a rank 1 register at 11.9 um passes, though the port budgets place it within 10 um of the pins.
+     - The inner edges of the two pin strips are judged without widening.
+     - Bad input of the bus plan check (credit output at 11.0 um fails). The easternmost rank 1 register of P11a and P11b lies at 7.6 and 9.0 um, and the westernmost rank 9 register at 290.7 and 289.1 um.

@@ -300,9 +300,9 @@ scan swap, so the core is 294.03 x 115.02 um and the die 298.35 x 119.34 um
   zone holds egress, the drain counters, the status record registers, credit
   in and retire.
 - The payload ranks are placed in order from west to east: rank 1 within
-  10 um of the west pins, ranks 2 to 6 in consecutive parts of the span from
-  there to the east face of the slots, split at the pin channels and at the
-  middle of the slot gap, ranks 7 and 8 in the two halves of the east zone and
+  10 um of the west pins, rank 2 up to the way pin channel, rank 3 up to the
+  table pin channel, rank 4 up to the slot gap, rank 5 in the slot gap, rank 6
+  in the east slot pair, ranks 7 and 8 in the two halves of the east zone and
   rank 9 within 10 um of the east pins. Four ranks do not fit in the west
   zone, so the first estimate of ranks 1 to 4 there was dropped. The
   placement stage fixes the registers of each rank in its part for a second
@@ -351,8 +351,8 @@ input ports (400 and 500 ps budgets)                first rank within 10 um of
 
 ``status_ready`` is the one input whose first rank is spread out. It reaches
 the head of the status queue, its read pointer and its counts. The bus plan
-allows them anywhere west of the slot gap, and placement P11a put them
-between 55 and 155 um from the west edge, so its 570 ps go mostly to wire.
+allows them anywhere west of the slot gap, and placement P12b put them
+between 54 and 113 um from the west edge, so its 570 ps go mostly to wire.
 Trial P10d held those registers to the west zone, and the path then missed by
 54.7 ps after the clock tree, against +17.5 ps with the queue left whole.
 

@@ -82,7 +82,7 @@ set east_strip [expr {[to_um [$die xMax]] - 10.0}]
 set east_half [expr {($slots_east + $east_strip) / 2.0}]
 
 # STATUS QUEUE
-set queue_range [list $core_lx $gap_west]
+set queue_range [list $core_lx $slots_west]
 
 # STATION RANGES
 # Payload ranks take consecutive parts of their bus plan regions, so that every bit runs west to east. Rank 5
