@@ -106,7 +106,7 @@ Commit 36c8790 gives rank 4 the span from the table pin channel to the slot
 gap, rank 5 the slot gap, whose rows run the full height of the core, and
 rank 6 the east slot pair, with a share of 0.45. This is the split of design
 review case R4.1. P12a ran that commit. P12b also held the queue west of the
-slot pairs (2.16 to 115.34 um), inside its region, which commit 7d0c5b3 then
+slot pairs (2.16 to 115.34 um), inside its region, which commit cb4ea4a then
 took into the flow unchanged, so P12b is the placement of that commit.
 
 =============================== ========= =========

@@ -58,6 +58,14 @@ P9c   d128f02   work tree placement   -          -         -          -        -
 P9d   d128f02   work tree placement   -          -         -          -        -     8,707
 R5    d128f02   9fbcf7c   det. route  -21.8      -76       -7.9       0        0     8,707
 E23   d128f02   9fbcf7c   GDS         +10.2      0         +4.3       -        0     8,707
+P10a  d128f02   work tree clock tree  -2.0       -2        -32.1      stopped  -     8,707
+P10b  d128f02   work tree placement   -          -         -          -        -     8,707
+P10c  d128f02   work tree clock tree  +16.3      0         -0.8       20       -     8,707
+P10d  d128f02   work tree clock tree  -54.7      -1,197    -1.1       -        -     8,707
+P11a  d128f02   c0e8191   clock tree  -43.9      -93       +3.4       48       -     8,707
+P11b  d128f02   work tree clock tree  +14.2      0         +4.9       15       -     8,707
+P12a  d128f02   36c8790   clock tree  -60.7      -166      +3.0       stopped  -     8,707
+P12b  d128f02   cb4ea4a   global rt.  -67.3      -223      -40.0      0        -     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -136,6 +144,15 @@ E23   d128f02   9fbcf7c   GDS         +10.2      0         +4.3       -        0
   database. P9a's slack is the clock tree stage's, P9b's is from a congested
   trial global route with ideal clocks, and its overflow is the sum of the
   horizontal and vertical overflow in the router's congestion report.
+- P10a to P12b ("Status queue west of the slot gap"): placements with the
+  station registers fixed for a second global placement and the status
+  queue west of the slot gap. P10a to P10d ran from work trees on one saved
+  first placement of this session's scan database. P11a, P11b, P12a and P12b
+  are ``make signoff`` runs in clones from that database; P11b and P12b each
+  ran with one line changed in a work tree, and P12b's line is commit
+  cb4ea4a. Slack is the clock tree stage's, but for P12b's global route
+  stage. Overflow is the first global route's, in tracks; P10a's stage was
+  stopped in its repair step and P12a's first route after 33 minutes.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and
