@@ -24,11 +24,13 @@ runs table (runs/).
 
 The sign-off command gives **SIGNOFF PASS** on run E23 (`signoff run`, 4
 jobs, from `make signoff`): 28 groups passed, none failed. Every own check
-passes but one, the bus plan (16 of 46 rules), so the block is still **not
-signed off** by the project's own rule. Three placements that follow the bus
-plan failed global routing or timing, and the miss stands in signoff/pending
-with their figures. Figures are from E23's run at commit 9fbcf7c unless the
-row says otherwise.
+passed on E23 but one, the bus plan (16 of 46 rules), so the block is still
+**not signed off** by the project's own rule. Since commit cb4ea4a the
+placement stage fixes the bus plan stations for a second global placement,
+with the status queue west of the slot gap, and that placement (P12b) meets
+all 46 rules and routes globally without overflow. No run of that flow has
+reached GDS and sign-off yet. Figures are from E23's run at commit 9fbcf7c,
+whose placement stage is the earlier one, unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,7 +60,7 @@ row says otherwise.
 | SDC, constrained, exceptions | pass | pass | signoff, E23 |
 | Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E23 |
 | Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, E23 |
-| Bus plan | placed design follows it | 30 of 46 rules on P8 (the placement of E18, E21 and E23); 46 of 46 on P9a, whose global route congested west of 80 um | own check, E23 and P9a |
+| Bus plan | placed design follows it | 46 of 46 rules on P12b (commit cb4ea4a, global route without overflow); 30 of 46 on P8 (the placement of E23) | own check, P12b and E23 |
 
 Figures that rest on the SRAM views are estimates, because the SRAM Liberty is
 typical-only and is derated by 10% at every corner. runs/signoff.csv holds the
@@ -122,20 +124,26 @@ Closed:
 - the own checks, each seen to fail on a bad input: clock report, scan shift
   simulation, latency and four-state check on a netlist, cell mix and
   outline, bus plan and floorplan checks;
-- CI: `.ci/run` with an empty HOME passed in 923 s on a clone of commit
-  c1d17fd, within the 20-minute aim.
+- CI: `.ci/run` with an empty HOME passed, in 1,283 s on a clone of commit
+  01ea688 with two flow runs beside it (923 s alone on commit c1d17fd).
+
+- the bus plan in the placement stage (commit cb4ea4a, record "Status queue
+  west of the slot gap"): the plan now gives the status queue the core west
+  of the slot gap, reviewed as the fourth table of the design review, and the
+  stage fixes every station register in its region for a second global
+  placement; P12b meets all 46 rules and its global route has no overflow.
+  The three attempts before it (P5a to P5c, P6 to P7b, P9a to P9d) are in
+  their records.
 
 Open:
-- the bus plan in the placement. Three attempts missed it: station regions
-  on the first floorplan (P5a to P5c), the same regions on the current one
-  (P6 to P7b), and station registers moved into their ranges and fixed by a
-  script (P9a to P9d, record "Stations placed by script"). The last met all
-  46 rules and gave better timing at placement, but global routing congested
-  west of 80 um with the status queue in the west zone. The flow therefore
-  places without them and breaks 16 rules, and the miss stands in
-  signoff/pending with these figures. Meeting it needs the queue out of the
-  west zone or a smaller queue there, a change to the frozen design or its
-  plan;
+- a run of the current flow to GDS and sign-off. The placement of commit
+  cb4ea4a starts the post-route ECO from worse timing than E23's did (P12b's
+  global route: -67.3 ps of setup and -40.0 ps of hold at FF, against -6.7 and
+  -11.0 ps for G5), and no routed figure of it is in this README;
+- CI time: the flow through placement now runs global placement twice, and
+  `.ci/run` took 1,283 s on a clone of commit 01ea688 with two flow runs
+  beside it on the machine, over the 20-minute aim (design review R4.3). It
+  has not been timed alone since;
 - the cell count, about 1.5 times the plan's estimate, with `RANGE_SLOTS`
   kept at 16.
 
