@@ -422,6 +422,17 @@ when there are none. This report is not part of CI.
 Results
 -------
 
+The placement of commit cb4ea4a (run P12b) passes all 46 rules, and its
+global route has no overflow. The medians of ranks 1 to 9 are 6.0, 27.1,
+87.6, 123.9, 168.7, 203.3, 238.8, 271.0 and 292.2 um, and all 656 bits are
+traced from pin to pin. The global route took 302 s, where that of the
+placement without stations took 1,536 s (run G4). Setup after it is -67.3 ps
+at SS and hold -40.0 ps at FF, against -6.7 and -11.0 ps for the placement
+without stations (G5), and both are left to the post-route ECO (record
+"Status queue west of the slot gap").
+
+The earlier placements follow, on the floorplan of run P4.
+
 Run P4 placed the commit d128f02 RTL without regions, and the check failed
 16 rules. Each station spread around its stage into the regions of its
 neighbours:
@@ -485,10 +496,10 @@ Not checked
 -----------
 
 - The split of the data bits between the bands and the layers of any bus are
-  seen only in the routed report. No routed database has been checked yet.
-- No placement with regions has been routed. P7 and P7b went through the
-  clock tree stage, and their global route stage had not finished after 80
-  minutes, where that of the placement without regions takes 24.
+  seen only in the routed report, which has not been run on a placement with
+  fixed stations.
+- No placement with fixed stations has been carried through detailed routing
+  and sign-off yet.
 - The position of the stash, which this plan leaves in the west zone, is not a
   bus station and is not checked.
 - The track counts of the cuts come from pin boxes before routing, and the
