@@ -139,5 +139,70 @@ names as the path to watch, and ``status_ready`` to ``status_data[48]``
 These figures are worse than those of P8's global route (G5: -6.7 ps of
 setup and -11.0 ps of hold at FF).
 
+Routing and sign-off of P12b (R6, E24)
+--------------------------------------
+
+P12b's ``make signoff`` went on without a stop or a hand edit: detailed
+route, the five ECO rounds, the slew step, the final stage, GDS, views, the
+own checks and the whole ``signoff run``. Its clone took the synthesis,
+floorplan, grid and scan databases of this session's build by their content
+stamps, so it did not start from an empty folder. Detailed routing took
+994 s with no violation. The ECO rounds, from the stage's own extraction:
+
+===== ============= ============= ============== ==============
+Round Setup before  Setup after   Hold FF before Hold FF after
+===== ============= ============= ============== ==============
+1     -98.8         -44.8         -24.9          +1.4
+2     -44.8         -20.5         -8.3           +2.8
+3     -20.5         -7.5          +2.8           +3.4
+4     -7.5          +5.7          +3.4           -1.5
+5     -4.0          +7.4          -1.5           -1.1
+===== ============= ============= ============== ==============
+
+The transition judge (``cmd_interface[5]`` to ``control_3[13]``) was the
+worst path until round 4, with ``control_3[13]`` at 75.5 um and the drain
+tracker in the east zone. The sign-off command then gave::
+
+    FAIL  electrical   7 of 13 items passed, 631 s
+            fail slew/func/SS: 25 pins over; worst _069106_/B 0.3328 ns (at most 0.32), _069010_/B 0.3326 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed, 632 s
+    FAIL  clocks       7 of 10 items passed, 1211 s
+            fail port_skew/func/SS/clk: 0.18234 ns (at most 0.05), status_queue.next_pointer[2]$_SDFF_PP0_/CLK at 0.2663, mean 0.4486; 5 of 1427 port registers over
+    FAIL  record       16 of 17 items passed, 0 s
+            fail wire_length_um: 7.9047e+05, recorded as 7.3006e+05 (within 1.46e+04)
+    SIGNOFF FAIL tdi_lock (not signed off): 25 passed; failed: clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+=============================== =============== ===============
+Figure                          E23 (P8)        E24 (P12b)
+=============================== =============== ===============
+Bus plan rules failing          16              0
+Setup WNS at SS, sign-off (ps)  +10.2           +9.3
+Hold WNS, sign-off (ps)         +4.3            +1.4
+Slew pins over 0.32 ns at SS    0               25
+Port registers over 50 ps       0               5
+Wire length (um)                730,333         790,470
+Cells placed                    82,788          81,836
+SLVT cells                      248             320
+Utilization after routing       62.07%          61.75%
+Power at TT (mW, estimate)      123.99          123.71
+Sign-off groups failing         0               3
+=============================== =============== ===============
+
+Every own check passed but the clock report, which fails on the same five
+registers (131.9 ps before the mean at FF, against 30) and on the SRAM
+advance at FF (37.9 to 115.4 ps, against 45 to 90). Scan shift, latency on
+the final netlist (9 cycles), four-state, cell mix and the bus plan (46 of
+46) passed.
+
+The five early port registers are the queue's read pointer, which
+``status_ready`` reaches. They share the leaf ``clknet_leaf_5_clk_regs`` with
+12 other registers. Neither the tree stage's port branches nor the ECO's
+port-register step brought that leaf to the mean, and why was not traced.
+The worst slew miss is a load whose driver the slew step had already swapped
+to SLVT, and several others are scan enables of the stash. Both need a step that this
+session did not write, so the misses stand in signoff/pending with these
+figures, and E23 stays the last run with SIGNOFF PASS.
+
 Not run: the clock tree and global route of P10b and P10d, the routed timing
-of any P10, P11 or P12a placement.
+of any P10, P11 or P12a placement, and a run of the current flow from an
+empty folder.

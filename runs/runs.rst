@@ -66,6 +66,8 @@ P11a  d128f02   c0e8191   clock tree  -43.9      -93       +3.4       48       -
 P11b  d128f02   work tree clock tree  +14.2      0         +4.9       15       -     8,707
 P12a  d128f02   36c8790   clock tree  -60.7      -166      +3.0       stopped  -     8,707
 P12b  d128f02   cb4ea4a   global rt.  -67.3      -223      -40.0      0        -     8,707
+R6    d128f02   cb4ea4a   det. route  -98.8      -1,014    -24.9      0        0     8,707
+E24   d128f02   cb4ea4a   GDS         +9.3       0         +1.4       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -153,6 +155,9 @@ P12b  d128f02   cb4ea4a   global rt.  -67.3      -223      -40.0      0        -
   cb4ea4a. Slack is the clock tree stage's, but for P12b's global route
   stage. Overflow is the first global route's, in tracks; P10a's stage was
   stopped in its repair step and P12a's first route after 33 minutes.
+- R6 and E24 (same record): routing, ECO, GDS and ``make signoff`` of P12b in
+  its clone. R6's slack is the ECO stage's extraction before round 1, E24's
+  the sign-off command's.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

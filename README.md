@@ -11,61 +11,61 @@ flat ASAP7 block at 1.0 GHz with 22 SRAM macros.
 
 ![Routed tdi_lock](runs/layout.png)
 
-The picture is the routed design of run E23: the ways and tables at the west
+The picture is the routed design of run E24: the ways and tables at the west
 end of the two macro bands, the 16 range slots along them, and the central
-channel between the bands. E23 is one `make signoff` of commit 9fbcf7c in a
-fresh clone from an empty build folder (RTL of commit d128f02): synthesis,
-the flow to GDS with the five rounds of the post-route ECO stage and the slew
-step after them, the views, the own checks and the whole sign-off run,
-without a stop or a hand edit, in 228 minutes. The runs are listed in the
-runs table (runs/).
+channel between the bands. E24 is one `make signoff` of the flow of commit
+cb4ea4a (RTL of commit d128f02), whose placement stage fixes the bus plan
+stations for a second global placement: the flow to GDS with the five rounds
+of the post-route ECO stage and the slew step, the views, the own checks and
+the whole sign-off run, without a stop or a hand edit. Its clone took the
+synthesis, floorplan, grid and scan databases of an earlier build of the same
+inputs. The runs are listed in the runs table (runs/).
 
 ## Targets and results
 
-The sign-off command gives **SIGNOFF PASS** on run E23 (`signoff run`, 4
-jobs, from `make signoff`): 28 groups passed, none failed. Every own check
-passed on E23 but one, the bus plan (16 of 46 rules), so the block is still
-**not signed off** by the project's own rule. Since commit cb4ea4a the
-placement stage fixes the bus plan stations for a second global placement,
-with the status queue west of the slot gap, and that placement (P12b) meets
-all 46 rules and routes globally without overflow. No run of that flow has
-reached GDS and sign-off yet. Figures are from E23's run at commit 9fbcf7c,
-whose placement stage is the earlier one, unless the row says otherwise.
+The block is **not signed off**. On run E24 the sign-off command gives
+**SIGNOFF FAIL** with 25 groups passed and three failed: slew (25 pins over
+0.32 ns at SS), port skew (5 of 1,427 port registers) and the record (wire
+length 8% over E13's). Every own check passes but the clock report. The
+misses stand in signoff/pending with their figures. The run before the
+placement change, E23 (commit 9fbcf7c), gave SIGNOFF PASS but broke 16 of
+the 46 bus plan rules. Figures are from E24 unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E23 |
-| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E23 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, E23 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, E23 |
-| Setup at SS, extracted | met | +10.2 ps (func) | signoff slack, E23 |
-| Hold at SS, TT and FF, extracted | met | +4.3 ps at FF | signoff slack, E23 |
-| Port registers (sign-off) | within 50 ps of the clock mean | 23.7 ps at SS, 20.3 ps at TT, 20.1 ps at FF | signoff clocks, E23 |
-| Clock pin slew (sign-off) | at most 60 ps at TT | 45.3 ps | signoff clocks, E23 |
-| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | 49.8 to 84.5 ps; port registers within 23.7 ps at SS and 20.1 ps at FF | own clock report, E23 (estimate) |
-| Slew and capacitance | Liberty and SDC limits | met at SS, TT and FF (worst slew 300.8 ps at FF, 292.7 ps at SS) | signoff electrical, E23 |
-| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 82,788 placed | signoff size and own cell mix, E23 |
-| SLVT share | at most 35% | 0.30% of cells (248 of 82,788) | own cell mix, E23 |
-| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 62.07% routed | S4, E23 |
-| Global route overflow | none | 0 | R5 (repeats G5) |
-| Routing check | no marker | pass, 0 markers | signoff routing, E23 |
-| Antennas | none | kit has no rules (N/A) | signoff antenna, E23 |
-| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E23 |
-| DRC deck | ASAP7: no class of error beyond a stock block's | pass | signoff drc, E23 |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E23 |
-| Placement, macros, grid | pass | pass | signoff layout group, E23 |
-| Power | from the workload | 124.0 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E23 |
-| Static IR drop | at most 3% per rail | 1.60% VDD, 1.35% VSS, fed from the M9 pins (estimate) | signoff ir, E23 |
-| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E23 |
-| SDC, constrained, exceptions | pass | pass | signoff, E23 |
-| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E23 |
-| Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, E23 |
-| Bus plan | placed design follows it | 46 of 46 rules on P12b (commit cb4ea4a, global route without overflow); 30 of 46 on P8 (the placement of E23) | own check, P12b and E23 |
+| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E24 |
+| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E24 |
+| Bench coverage | 90% lines and branches | pass; 100% lines, 98.6% branches on E23 (same RTL and bench) | signoff coverage, E24 and E23 |
+| Mutants caught | 26 of 30, 14 of 20 in control | pass; 30 of 30, 20 of 20 on E23 (same RTL and bench) | signoff mutants, E24 and E23 |
+| Setup at SS, extracted | met | +9.3 ps (func) | signoff slack, E24 |
+| Hold at SS, TT and FF, extracted | met | +1.4 ps | signoff slack, E24 |
+| Port registers (sign-off) | within 50 ps of the clock mean | **missed**: 5 of 1,427 over, 182 ps before the mean at SS (`status_queue.next_pointer`); 23.7 ps on E23 | signoff clocks, E24 |
+| Clock pin slew (sign-off) | at most 60 ps at TT | pass; 45.3 ps on E23 | signoff clocks, E24 and E23 |
+| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | **missed**: SRAM advance 37.9 to 115.4 ps, the same five registers 131.9 ps from the mean at FF | own clock report, E24 (estimate) |
+| Slew and capacitance | Liberty and SDC limits | **missed**: 25 pins over 0.32 ns at SS (worst 0.333 ns), 21 at FF (0.340 ns); capacitance met | signoff electrical, E24 |
+| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 81,836 placed | signoff size and own cell mix, E24 |
+| SLVT share | at most 35% | 0.39% of cells (320 of 81,836) | own cell mix, E24 |
+| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.75% routed | S4, E24 |
+| Global route overflow | none | 0 | P12b |
+| Routing check | no marker | pass | signoff routing, E24 |
+| Antennas | none | kit has no rules (N/A) | signoff antenna, E24 |
+| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E24 |
+| DRC deck | ASAP7: no class of error beyond a stock block's | pass | signoff drc, E24 |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E24 |
+| Placement, macros, grid | pass | pass | signoff layout group, E24 |
+| Power | from the workload | 123.7 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E24 |
+| Static IR drop | at most 3% per rail | pass (estimate); 1.60% VDD and 1.35% VSS on E23 | signoff ir, E24 and E23 |
+| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E24 |
+| SDC, constrained, exceptions | pass | pass | signoff, E24 |
+| Record of E13's figures | within the recorded margins | **missed**: wire length 790,470 um against 730,060 +- 14,600 | signoff record, E24 |
+| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E24 |
+| Four-state reset | no control output unknown | none unknown, on the RTL and the final netlist | own checks, E24 |
+| Bus plan | placed design follows it | 46 of 46 rules (placement P12b); 30 of 46 on E23's placement | own check, E24 |
 
 Figures that rest on the SRAM views are estimates, because the SRAM Liberty is
 typical-only and is derated by 10% at every corner. runs/signoff.csv holds the
-main figures of E13's `--record` run, which later runs are held to; E23's
-record check passed against it.
+main figures of E13's `--record` run, which later runs are held to; E23
+passed against it and E24 misses its wire length.
 
 ## RTL freeze
 
@@ -88,7 +88,7 @@ design to it.
 ## What is closed and open
 
 Closed:
-- the specification, interface note, design review (three tables), Python
+- the specification, interface note, design review (four tables), Python
   reference model, Murphi models, full-size RTL and its testbench;
 - the status record registers (RTL freeze commit), which took the worst
   global-route slack from -70.7 to -31.9 ps (run record "Status record
@@ -105,17 +105,14 @@ Closed:
   their Steiner trees (commits 7a21669 and ec14599); the hold repair on the
   `status_ready` input no longer costs its setup paths (E15: -186.4 ps in
   E14's second round, +5.4 ps with the estimate);
-- SIGNOFF PASS on E23, as on E13, E17 and E18 before it: timing in both
-  modes, port skew, slew and capacitance, routing check, DRC deck, LVS, IR
-  drop, power, bench on the netlists, equivalence, coverage, mutants and the
-  record (run record "Slew after the last routing");
+- SIGNOFF PASS on E23, as on E13, E17 and E18 before it, with the placement
+  stage before the bus plan stations (run record "Slew after the last
+  routing"); on E24, with the stations, timing in both modes, routing check,
+  DRC deck, LVS, IR drop, power, bench on the netlists, equivalence,
+  coverage and mutants pass;
 - one uninterrupted `make signoff` of a single commit from an empty folder
   (E23, commit 9fbcf7c, 228 minutes); E18 (commit bb8aff3) did the same
   before the SRAM tap and slew steps;
-- the own clock targets: the ECO's closing round drives off-target SRAM taps
-  from other tree buffers (commit 63adfd8, record "SRAM taps in the closing
-  round"), and E23 meets the SRAM advance at FF (49.8 to 84.5 ps against 45
-  to 90) with the port registers within 23.7 ps;
 - the slew left by the last ECO routing: a step after it gives the drivers of
   loads over 304 ps their SLVT twin on the routed wires (commit a0e0b90);
 - runs/signoff.csv from E13's `--record` run;
@@ -124,26 +121,30 @@ Closed:
 - the own checks, each seen to fail on a bad input: clock report, scan shift
   simulation, latency and four-state check on a netlist, cell mix and
   outline, bus plan and floorplan checks;
-- CI: `.ci/run` with an empty HOME passed, in 1,283 s on a clone of commit
-  01ea688 with two flow runs beside it (923 s alone on commit c1d17fd).
-
+- CI: `.ci/run` with an empty HOME passed, in 1,583 s on a clone of commit
+  47e9f67 at the lowest priority beside the ECO of E24 (923 s alone on commit
+  c1d17fd);
 - the bus plan in the placement stage (commit cb4ea4a, record "Status queue
   west of the slot gap"): the plan now gives the status queue the core west
   of the slot gap, reviewed as the fourth table of the design review, and the
   stage fixes every station register in its region for a second global
-  placement; P12b meets all 46 rules and its global route has no overflow.
-  The three attempts before it (P5a to P5c, P6 to P7b, P9a to P9d) are in
-  their records.
+  placement; P12b meets all 46 rules, its global route has no overflow, and
+  E24 routes it to GDS with setup and hold met. The three attempts before it
+  (P5a to P5c, P6 to P7b, P9a to P9d) are in their records.
 
 Open:
-- a run of the current flow to GDS and sign-off. The placement of commit
-  cb4ea4a starts the post-route ECO from worse timing than E23's did (P12b's
-  global route: -67.3 ps of setup and -40.0 ps of hold at FF, against -6.7 and
-  -11.0 ps for G5), and no routed figure of it is in this README;
+- sign-off of the current flow (E24, record "Status queue west of the slot
+  gap"): 25 slew pins over 0.32 ns that the slew step's Vt swap did not
+  mend; five read-pointer registers of the status queue on one clock leaf,
+  182 ps before the port-register mean at SS; the wire length over E13's
+  record; and the own clock report (those registers, and the SRAM advance of
+  37.9 to 115.4 ps at FF). Each stands in signoff/pending. Hand-off views
+  come from the current flow, so they are E24's;
 - CI time: the flow through placement now runs global placement twice, and
-  `.ci/run` took 1,283 s on a clone of commit 01ea688 with two flow runs
-  beside it on the machine, over the 20-minute aim (design review R4.3). It
-  has not been timed alone since;
+  `.ci/run` took 1,283 s and 1,583 s with flow runs beside it on the
+  machine, over the 20-minute aim (design review R4.3). It has not been
+  timed alone since;
+- a `make signoff` of the current flow from an empty folder;
 - the cell count, about 1.5 times the plan's estimate, with `RANGE_SLOTS`
   kept at 16.
 
