@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it, and a second time later on. The change that
 holds the status records for one cycle in the east zone was reviewed in the
 same way, and so was the revision of the bus plan that moves the status queue
-out of the west zone. Each fault below came with a failing case, and all but
-R4.3 are fixed in the specification, the interface note, the bus plan or the
-flow. The last column names the test or run that covers the case, or says
+out of the west zone. Each fault below came with a failing case, and each is
+fixed in the specification, the interface note, the bus plan or the flow, but
+R4.3, which the measured CI time answers. The last column names the test or run that covers the case, or says
 that it has not been run yet or is not covered. The bench runs of the first
 two tables are those of the sign-off bench check at commit 5177fbd, and those
 of the third table at the commit that adds that table. All pass, on the RTL
@@ -183,8 +183,8 @@ stage and CI.
    * - R4.3
      - medium
      - Two global placements lengthen the flow through placement that CI runs, which aims at 20 minutes in all.
-     - None yet. An incremental second placement was not tried.
-     - CI passed in 1,283 s on a clone of commit 01ea688 with two flow runs beside it on the machine, over the aim. Not measured alone.
+     - None. The second placement took 166 to 222 s on 4 threads when the machine was not loaded, and an incremental one was not tried.
+     - CI passed in 1,121 s on a clone of commit aec11eb, within the aim, with a three-group sign-off run beside it for its first 12 minutes. Under two flow runs it took 1,283 and 1,583 s.
    * - R4.4
      - low
      - The check widens every region by 2 um, so a rank 1 register at 11.9 um passes, though the port budgets place it within 10 um of the pins.

@@ -121,9 +121,9 @@ Closed:
 - the own checks, each seen to fail on a bad input: clock report, scan shift
   simulation, latency and four-state check on a netlist, cell mix and
   outline, bus plan and floorplan checks;
-- CI: `.ci/run` with an empty HOME passed, in 1,583 s on a clone of commit
-  47e9f67 at the lowest priority beside the ECO of E24 (923 s alone on commit
-  c1d17fd);
+- CI: `.ci/run` with an empty HOME passed in 1,121 s on a clone of commit
+  aec11eb, within the 20-minute aim, with a short sign-off run beside it for
+  its first 12 minutes;
 - the bus plan in the placement stage (commit cb4ea4a, record "Status queue
   west of the slot gap"): the plan now gives the status queue the core west
   of the slot gap, reviewed as the fourth table of the design review, and the
@@ -140,15 +140,21 @@ Open:
   record; and the own clock report (those registers, and the SRAM advance of
   37.9 to 115.4 ps at FF). Each stands in signoff/pending. Hand-off views
   come from the current flow, so they are E24's;
-- CI time: the flow through placement now runs global placement twice, and
-  `.ci/run` took 1,283 s and 1,583 s with flow runs beside it on the
-  machine, over the 20-minute aim (design review R4.3). It has not been
-  timed alone since;
 - a `make signoff` of the current flow from an empty folder;
 - the cell count, about 1.5 times the plan's estimate, with `RANGE_SLOTS`
   kept at 16.
 
 Known weaknesses:
+- with the bus plan stations, the ECO starts from worse timing than before
+  (R6: -98.8 ps before round 1, against -21.8 ps for R5), and the transition
+  judge (`cmd_interface` to `control_3[13]`, with rank 3 west of the table pin
+  channel and the drain tracker in the east zone) stayed the worst path up to
+  round 3 of E24 (-7.5 ps); E24 closed setup in round 4, with 7.4 ps left
+  after round 5 by the stage's extraction;
+- the placement stage holds the status queue west of the slot pairs (to
+  115.34 um), a part of its bus plan region, because P12a's global route did
+  not finish with the queue reaching the west slot pair; the check holds the
+  queue only to its region;
 - the ECO stage's repair estimates the nets it changes from their Steiner
   trees, not their routes, which is why it still runs in rounds and why the
   final round repairs setup by Vt and size alone; its slack after routing has
