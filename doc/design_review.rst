@@ -183,7 +183,7 @@ stage and CI.
    * - R4.3
      - medium
      - Two global placements lengthen the flow through placement that CI runs, which aims at 20 minutes in all.
-     - None. In the CI run below the first placement took 418 s and the second 204 s on 4 threads. An incremental second placement was not tried.
+     - None. In the CI run of the last column the first placement took 418 s and the second 204 s on 4 threads. An incremental second placement was not tried.
      - CI passed in 1,121 s on a clone of commit aec11eb, within the aim, with a three-group sign-off run beside it for its first 12 minutes. Under two flow runs it took 1,283 and 1,583 s.
    * - R4.4
      - low
