@@ -239,13 +239,18 @@ port registers once more. A leaf buffer whose port registers come more than
 25 ps after the register mean at SS is driven from a clock net within 20 um
 whose arrival puts them back near the mean. The new parent must have the same
 clock gate, or none, at the head of its chain of buffers, so every register
-keeps its gated clock.
+keeps its gated clock. A parent more than 15 ps off that arrival is not taken,
+and the leaf then stays where it is.
 
 The SRAM taps drift after routing as well, mostly towards more advance. The
 ECO's closing round moves a tap whose advance at FF is more than 15 ps off
-65 ps to the ungated tree buffer within 80 um whose arrival gives 65 ps. A
-tree buffer takes at most one moved tap, because each added tap wire delays
-the other taps on the same buffer.
+65 ps to the ungated tree buffer within 80 um whose arrival gives 65 ps. The
+move is made only when that buffer is within 10 ps of the aim and 10 ps
+nearer than the tap's present source. A tree buffer takes at most one moved
+tap in a round, because each added tap wire delays the other taps on the same
+buffer. A moved tap's new input wire is not known when it is chosen, so the
+final round aims the taps once more by the same rule on the closing round's
+extracted wires.
 
 The targets of the tree are:
 

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # round closes: it trims the clock buffers of the earlier rounds instead of adding more, and drives late leaves
 # of the tree from earlier clock nets (below). Its repair, too, sees no wire on the nets it changes, and in run
 # E7 a status_ready path lost 6.6 ps after routing, so a fifth round repairs once more with the closing round's
-# parasitics and changes no clock net.
+# parasitics. Of the clock nets it changes only the SRAM taps' inputs.
 set round $::env(ECO_ROUND)
 set closing_round 4
 set final_round 5
@@ -174,6 +174,19 @@ proc clock_root {net} {
   return [$net getName]
 }
 
+proc clock_buffer_insts {} {
+  global block
+  set buffers {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL" \
+      && [[$output getNet] getSigType] eq "CLOCK"} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
 # The arrival of a rising clock at a pin at FF, midway between its early and late figure as in the clock report.
 # The arrivals exist once a slack has been asked for.
 proc arrival_ff {pin} {
@@ -307,14 +320,9 @@ if {$round < $closing_round} {
   # behind the mean at SS. Such a leaf buffer is driven instead from the clock net, at most 20 um away, whose
   # arrival is nearest to its input arrival less the lateness of its sinks. The new parent must have the same
   # clock gate (or none) at the head of its chain of buffers, so that every sink keeps its gated clock.
-  set clock_buffers {}
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL" \
-      && [[$output getNet] getSigType] eq "CLOCK"} {
-      lappend clock_buffers $inst
-    }
-  }
+  # A parent more than 15 ps off that arrival is not taken. In run E24 the nearest one was 175 ps early for a
+  # leaf 28 ps late, and five status queue pointer registers came 182 ps before the mean at SS.
+  set clock_buffers [clock_buffer_insts]
   foreach leaf $late_leaves {
     set leaf_input [$leaf findITerm A]
     set input_arrival [get_property [get_pins [$leaf getName]/A] arrival_max_rise]
@@ -346,13 +354,16 @@ if {$round < $closing_round} {
         set best_error $error
       }
     }
-    if {$best ne "NULL"} {
+    if {$best ne "NULL" && $best_error <= 15.0} {
       lappend moved_leaves [list [$leaf getName] [$best getName] [format %.1f $lateness] [format %.1f $best_error]]
       $leaf_input disconnect
       $leaf_input connect [[$best findITerm Y] getNet]
     }
   }
 
+}
+
+if {$round >= $closing_round} {
   # SRAM CLOCK TAPS
   # The tree stage aims each SRAM tap at 65 ps of advance at FF over the register mean, on estimated wires. Routed,
   # hold-repaired and with the earlier rounds' clock buffers, run E17 came to 63.4 to 103.3 ps against the window
@@ -361,9 +372,16 @@ if {$round < $closing_round} {
   # arrival the nearest is taken, to keep the new wire short. ECO clock buffers drive one sink each and are left
   # out.
   # A moved tap's wire slows every other tap on its new source. In trial E19 two taps moved onto a buffer that
-  # drove three, and the five came 10 to 17 ps late, so a buffer takes one moved tap at most. The taps are aimed
-  # once. A second pass on estimated wires stopped the next repair with EST-0104 (run E20), because a net edited
-  # while the estimator watches the block stays marked as changed.
+  # drove three, and the five came 10 to 17 ps late, so a buffer takes one moved tap at most in a round. A second
+  # pass in the same round, on estimated wires, stopped the next repair with EST-0104 (run E20), because a net
+  # edited while the estimator watches the block stays marked as changed.
+  # A move is made only when the new source is within 10 ps of its aim and 10 ps nearer than the old one. In run
+  # E24 the closing round also took sources 25 to 40 ps off, and three taps ended 27 to 51 ps outside the aim.
+  # Moved taps still drift by 10 to 30 ps once routed, since the new input wire and the sources' changed loads
+  # are not known when the move is chosen, so the final round aims them again on the closing round's extracted
+  # wires.
+  set clock_buffers [clock_buffer_insts]
+
   sta::worst_slack -max
   set register_sum 0.0
   set register_count 0
@@ -440,7 +458,8 @@ if {$round < $closing_round} {
         set best_distance $distance
       }
     }
-    if {$best ne "NULL" && $best ne $source} {
+    set tap_error [expr {abs($advance - $sram_advance_aim)}]
+    if {$best ne "NULL" && $best ne $source && $best_error <= 10.0 && $best_error <= $tap_error - 10.0} {
       lappend moved_taps [list [$tap getName] [$best getName] [format %.1f $advance] [format %.1f $best_error]]
       lappend taken_sources $best
       $tap_input disconnect
@@ -496,8 +515,10 @@ if {$round == $final_round} {
 # pin a buffer at its driver, after design repair and again after setup repair, whose buffers left two data pins
 # at 321 and 340 ps in trial E6. The final round places the buffer midway between driver and load, since a buffer
 # at the driver of a long hop still drives the whole wire.
-# Only a net with one slow load is a long hop. Where several loads are slow the driver is weak for its net (in
-# run E8 a tie cell with 157 loads and a hold buffer with 41), and a buffer at each load only adds to its load.
+# Where several loads of a net are slow, one buffer at their centre drives them all. A buffer at each of them
+# would only add to the driver's load (run E8: a hold buffer with 41 loads). In run E24 two such nets kept 25
+# pins over the limit to the end: a BUFx10 with 31 loads across the central channel, and a BUFx2 that CTS hold
+# repair put on scan_en, whose 41 stash scan enables repair_design never takes up while scan_en is held constant.
 # A net is taken once a round, because the wire of a buffered net keeps its old parasitics until it is routed.
 proc buffer_slew_loads {midway} {
   global dbu slew_loads slew_nets
@@ -522,21 +543,37 @@ proc buffer_slew_loads {midway} {
     }
   }
   dict for {net_name pins} $loads_by_net {
-    if {[llength $pins] > 1 || $net_name in $slew_nets} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+    if {$driver eq "" || $net_name in $slew_nets} {
       continue
     }
-    set pin [lindex $pins 0]
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
-    if {$midway} {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] load_x load_y
-      set x [expr {($x + $load_x) / 2}]
-      set y [expr {($y + $load_y) / 2}]
+      set x [expr {$x + $load_x / double([llength $pins])}]
+      set y [expr {$y + $load_y / double([llength $pins])}]
     }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / double($dbu)}] \
-      [expr {$y / double($dbu)}]] \
+    set buffer_cell BUFx4_ASAP7_75t_L
+    if {[llength $pins] > 8} {
+      set buffer_cell BUFx8_ASAP7_75t_L
+    }
+    if {[llength $pins] == 1} {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+      if {$midway} {
+        set x [expr {($x + $driver_x) / 2}]
+        set y [expr {($y + $driver_y) / 2}]
+      } else {
+        set x $driver_x
+        set y $driver_y
+      }
+    }
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
       -buffer_name eco_load_slew_buffer_[llength $slew_loads] -net_name eco_load_slew_net_[llength $slew_loads]
-    lappend slew_loads [get_full_name $pin]
+    foreach pin $pins {
+      lappend slew_loads [get_full_name $pin]
+    }
     lappend slew_nets $net_name
   }
 }
@@ -664,7 +701,7 @@ foreach entry $moved_taps {
   puts $report [format "  %-20s from %-24s advance %6s ps, off target %5s ps" {*}$entry]
 }
 puts $report "estimated_nets    $estimated_nets changed before repair"
-puts $report "slew_load_pins    [llength $slew_loads] on as many buffers"
+puts $report "slew_load_pins    [llength $slew_loads] on [llength $slew_nets] buffers"
 puts $report "changed_nets      $changed_nets"
 puts $report "of these, access  [llength $access_nets]"
 puts $report "drc_violations    $drc_count"
