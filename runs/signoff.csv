@@ -13,4 +13,4 @@ tdi_lock,power_mw,123.936
 tdi_lock,setup_slack_ns,0.001991
 tdi_lock,synth_cells,67839
 tdi_lock,timed_endpoints,56912
-tdi_lock,wire_length_um,730057
+tdi_lock,wire_length_um,790475
