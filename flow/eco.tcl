@@ -18,9 +18,6 @@ set eco_db [dict get [list 1 $build_dir/9_eco_1.odb 2 $build_dir/9_eco_2.odb 3 $
   4 $build_dir/9_eco_4.odb 5 $build_dir/9_eco_5.odb] $round]
 
 read_checkpoint $eco_input
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set stage_start [clock seconds]
@@ -46,7 +43,13 @@ proc timing_summary {} {
 # PARASITICS OF THE ROUTED WIRES
 # Repair starts from the parasitics of the input database, written by flow/extract.tcl for the routed database and
 # by the first round for its own.
+# The SDC is read after them, as the sign-off command reads it. Its port budgets refer to the register nearest
+# the mean clock arrival, chosen when the SDC is read. Chosen on the unextracted wires of the final round's
+# database in trial T6, that register put a status_ready path at -5.2 ps, where the round itself read +6.0 ps.
 read_spef [file rootname $eco_input].spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 set summary_before [timing_summary]
 stage_done read_parasitics
 
@@ -370,7 +373,9 @@ if {$round >= $closing_round} {
   # of 45 to 90. A tap more than 15 ps off the aim is driven instead from the ungated tree buffer within 80 um
   # whose arrival at FF gives the aim with the tap's own delay as measured. Of the buffers within 5 ps of that
   # arrival the nearest is taken, to keep the new wire short. ECO clock buffers drive one sink each and are left
-  # out.
+  # out. The wire into the tap is not the tap's own delay: its delay is scaled by the distance to each source.
+  # In trial T6 a tap moved from a source 60 um away to a nearer one came 44 ps early, since the old wire's delay
+  # had been counted for the new one.
   # A moved tap's wire slows every other tap on its new source. In trial E19 two taps moved onto a buffer that
   # drove three, and the five came 10 to 17 ps late, so a buffer takes one moved tap at most in a round. A second
   # pass in the same round, on estimated wires, stopped the next repair with EST-0104 (run E20), because a net
@@ -433,9 +438,12 @@ if {$round >= $closing_round} {
     set tap [$tap getInst]
     set tap_input [$tap findITerm A]
     set source [[[$tap_input getNet] getFirstOutput] getInst]
-    set tap_delay [expr {[arrival_ff $pin] - [dict get $source_arrivals $source]}]
-    set wanted [expr {$register_mean_ff - $sram_advance_aim - $tap_delay}]
+    set tap_input_arrival [arrival_ff [get_pins [$tap getName]/A]]
+    set tap_delay [expr {[arrival_ff $pin] - $tap_input_arrival}]
     lassign [$tap getLocation] x y
+    lassign [$source getLocation] source_x source_y
+    set source_distance [expr {max(abs($source_x - $x) + abs($source_y - $y), 5.0 * $dbu)}]
+    set wire_delay [expr {max($tap_input_arrival - [dict get $source_arrivals $source], 0.0) / $source_distance}]
     set best NULL
     set best_error 1e9
     set best_distance 0
@@ -448,6 +456,7 @@ if {$round >= $closing_round} {
       if {$distance > 80.0 * $dbu} {
         continue
       }
+      set wanted [expr {$register_mean_ff - $sram_advance_aim - $tap_delay - $wire_delay * $distance}]
       set error [expr {abs([dict get $source_arrivals $inst] - $wanted)}]
       set close [expr {$error <= 5.0}]
       set best_close [expr {$best_error <= 5.0}]

@@ -7,10 +7,10 @@ source [file join [file dirname [info script]] setup.tcl]
 # pins, so every wire and every cell stays where it is, and the parasitics read here stay exact. Loads within 5%
 # of the limit are taken as well, since the sign-off command extracts the wires again.
 read_checkpoint $build_dir/9_eco_5.odb
+read_spef $build_dir/9_eco_5.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/9_eco_5.spef
 
 set slew_limit 320.0
 set slew_aim [expr {0.95 * $slew_limit}]

@@ -1,9 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_checkpoint $build_dir/9_eco.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -19,6 +16,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 # REPORTS
 set report [open $reports_dir/final.txt w]
