@@ -68,6 +68,7 @@ P12a  d128f02   36c8790   clock tree  -60.7      -166      +3.0       stopped  -
 P12b  d128f02   cb4ea4a   global rt.  -67.3      -223      -40.0      0        -     8,707
 R6    d128f02   cb4ea4a   det. route  -98.8      -1,014    -24.9      0        0     8,707
 E24   d128f02   cb4ea4a   GDS         +9.3       0         +1.4       -        0     8,707
+T6    d128f02   b177a1a   final db    +6.0       0         +3.8       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -158,6 +159,10 @@ E24   d128f02   cb4ea4a   GDS         +9.3       0         +1.4       -        0
 - R6 and E24 (same record): routing, ECO, GDS and ``make signoff`` of P12b in
   its clone. R6's slack is the ECO stage's extraction before round 1, E24's
   the sign-off command's.
+- T6: rounds 4 and 5 of the ECO, the slew step and the final stage of
+  commit b177a1a on E24's round-3 database, in a work tree, with the sign-off
+  command's slack, clocks and electrical groups only ("Bounded clock moves in
+  the ECO"). Its slack is the sign-off command's.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and
