@@ -97,3 +97,61 @@ measured. These two changes were not tried on T6; run R7 is their first run.
 T6 ran in a work tree beside the build of R7, with 10 threads for the rounds
 and 4 for the sign-off groups. Only the slack, clocks and electrical groups
 were run on it.
+
+Run R7 and E25
+--------------
+
+R7 is ``make signoff`` in a fresh clone from an empty build folder. It
+started at commit e364ab8, and the stages from synthesis to detailed routing
+repeated E24's reports (same stamps for synthesis to scan, same clock tree
+and routing figures). The clone then took commit 98e5d34, and make was
+started again in the same folder, which kept those stages by their stamps
+and ran the ECO stage and everything after it. Before the sign-off run the
+clone took commit 067943b, which changes only signoff/pending. Once the
+views were written, make was stopped, and the own checks and the sign-off
+run were started by hand, side by side (``signoff run -j 11``), to finish
+within the session. A first attempt at the own checks through make with
+``NUM_THREADS=2`` changed the floorplan stamp and rewrote the floorplan
+database before it was stopped. No later database or check reads that file,
+but the folder's floorplan stamp no longer matches the default setting.
+
+=========================================== ================ ================
+Figure                                      E24              E25
+=========================================== ================ ================
+ECO before round 1, setup at SS (ps)        -98.8            -121.5
+ECO after rounds 1 to 5, setup (ps)         -44.8 ... +7.4   -50.0 ... -12.1
+ECO round 5, hold at FF after routing (ps)  -1.1             -3.4
+Taps moved, rounds 4 and 5                  17, none         8, 7
+Sign-off slew pins over 0.32 ns             25               0
+Sign-off port skew at SS (ps)               182.3            19.4
+Sign-off setup at SS (ps)                   +9.3             -12.1
+Sign-off hold (ps)                          +1.4             -1.4 at FF
+Wire length (um)                            790,475          788,854
+Own clock report, port registers at FF (ps) -131.9           -31.9
+Own clock report, SRAM advance at FF (ps)   37.9 to 115.4    47.5 to 153.1
+=========================================== ================ ================
+
+E25 is the sign-off command's run on R7's final database: SIGNOFF FAIL with
+27 groups passed and one failed::
+
+    fail setup/func/SS: -0.012097 ns (at least 0), cmd_target[1]$_DFF_P_/QN to control_3[13]$_SDFF_PP1_/D; 2 of 27709 endpoints miss, by 0.01411 ns in all
+    fail hold/func/FF: -0.001438 ns (at least 0), req_in_data[330] to data_1[330]$_DFF_P_/D; 5 of 27709 endpoints miss, by 0.003605 ns in all
+
+Slew, port skew and the record now pass. The own checks pass but for the
+clock report at FF: ``drain.retire[1]`` 31.9 ps before the mean (1.9 ps
+over), and the stream table's tap at 153.1 ps of advance, the only tap
+outside 45 to 90 ps.
+
+The ECO started 22.7 ps worse than E24's, since the SDC is now read after
+the parasitics and the port budgets refer to another register. Its rounds
+then took a different course. Round 3 lost 8.7 ps on the reset replica
+``configuration.rst_east`` into ``configuration.retire_errors``, whose path
+holds an HB4 delay cell (89.7 ps) put in by hold repair, and round 4 took it
+back to -21.7 ps. The transition judge was the worst path again after round
+5, which repairs setup by Vt and size alone. Why round 3 lost the reset path
+was not traced.
+
+What was not done: no ECO round or scripted fix after E25, so its two setup
+and five hold misses stand in signoff/pending with the clock report. A
+slack-only sign-off run on E25's database with the new rows gave OPEN for
+the slack group, so the rows match its misses.

@@ -69,6 +69,8 @@ P12b  d128f02   cb4ea4a   global rt.  -67.3      -223      -40.0      0        -
 R6    d128f02   cb4ea4a   det. route  -98.8      -1,014    -24.9      0        0     8,707
 E24   d128f02   cb4ea4a   GDS         +9.3       0         +1.4       -        0     8,707
 T6    d128f02   b177a1a   final db    +6.0       0         +3.8       -        0     8,707
+R7    d128f02   98e5d34   det. route  -121.5     -2,452    -13.5      0        0     8,707
+E25   d128f02   98e5d34   GDS         -12.1      -14       -1.4       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -163,6 +165,11 @@ T6    d128f02   b177a1a   final db    +6.0       0         +3.8       -        0
   commit b177a1a on E24's round-3 database, in a work tree, with the sign-off
   command's slack, clocks and electrical groups only ("Bounded clock moves in
   the ECO"). Its slack is the sign-off command's.
+- R7 and E25 (record "Bounded clock moves in the ECO"): ``make signoff`` in
+  a fresh clone from an empty folder, synthesis to routing at e364ab8 and
+  the ECO onwards at 98e5d34, with the own checks and the sign-off run
+  started by hand after the views. R7's slack is the ECO stage's extraction
+  before round 1, E25's the sign-off command's.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and
