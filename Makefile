@@ -36,7 +36,7 @@ CTS_INPUTS := flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) $(FLOW)/5_place.odb
 GROUTE_INPUTS := flow/setup.tcl flow/groute.tcl $(CONSTRAINTS) $(FLOW)/6_cts.odb
 ROUTE_INPUTS := flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(FLOW)/7_groute.odb
 ECO_INPUTS := flow/setup.tcl flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(FLOW)/8_route.odb
-ECO_SLEW_INPUTS := flow/setup.tcl flow/eco_slew.tcl $(CONSTRAINTS) $(FLOW)/9_eco_5.odb
+ECO_VT_INPUTS := flow/setup.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_5.odb
 FINAL_INPUTS := flow/setup.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco.odb
 GDS_INPUTS := flow/gds.sh $(FLOW)/final.odb
 
@@ -68,8 +68,8 @@ $(STAMPS)/route.sha: $(ROUTE_INPUTS) FORCE
 $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(ECO_INPUTS) $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
 
-$(STAMPS)/eco_slew.sha: $(ECO_SLEW_INPUTS) FORCE
-	@python3 flow/stamp.py $@ $(ECO_SLEW_INPUTS) $(SETTINGS)
+$(STAMPS)/eco_vt.sha: $(ECO_VT_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(ECO_VT_INPUTS) $(SETTINGS)
 
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS) $(SETTINGS)
@@ -126,9 +126,10 @@ $(FLOW)/9_eco_5.odb: $(STAMPS)/eco.sha
 	    -log $(LOGS)/9_eco_$$round.log flow/eco.tcl > /dev/null || { tail -n 30 $(LOGS)/9_eco_$$round.log; exit 1; }; \
 	done
 
-# The slew step gives drivers of slow loads their SLVT twin on the routed wires of the last round.
-$(FLOW)/9_eco.odb: $(STAMPS)/eco_slew.sha
-	$(call run_openroad,9_eco_slew,flow/eco_slew.tcl)
+# The Vt step repairs slew, setup and hold on the routed wires of the last round by Vt swaps alone, which leave
+# every wire in place.
+$(FLOW)/9_eco.odb: $(STAMPS)/eco_vt.sha
+	$(call run_openroad,9_eco_vt,flow/eco_vt.tcl)
 
 # The final stage also writes the netlist, DEF and SPEF beside the database.
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(STAMPS)/final.sha

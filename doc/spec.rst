@@ -240,7 +240,10 @@ port registers once more. A leaf buffer whose port registers come more than
 whose arrival puts them back near the mean. The new parent must have the same
 clock gate, or none, at the head of its chain of buffers, so every register
 keeps its gated clock. A parent more than 15 ps off that arrival is not taken,
-and the leaf then stays where it is.
+and the leaf then stays where it is. A port register whose clock path is
+mostly trunk buffers comes further ahead of the mean at FF than at SS, so the
+final round gives a port register more than 25 ps early at FF one more clock
+buffer of its own, when the buffer's 29 ps at SS leaves it within 25 ps there.
 
 The SRAM taps drift after routing as well, mostly towards more advance. The
 ECO's closing round moves a tap whose advance at FF is more than 15 ps off
@@ -248,7 +251,7 @@ ECO's closing round moves a tap whose advance at FF is more than 15 ps off
 move is made only when that buffer is within 10 ps of the aim and 10 ps
 nearer than the tap's present source. A tree buffer takes at most one moved
 tap in a round, because each added tap wire delays the other taps on the same
-buffer. A moved tap's new input wire is not known when it is chosen, so the
+buffer, so the taps farthest off the aim choose first. A moved tap's new input wire is not known when it is chosen, so the
 final round aims the taps once more by the same rule on the closing round's
 extracted wires.
 
@@ -366,12 +369,23 @@ Static IR drop is at most 3% per rail, with the SRAMs at full read rate:
 29.2 mW in all. SLVT stays under 35% of cells because synthesis maps to LVT
 and only timing repair may use SLVT.
 
-The last ECO round repairs slew before it routes, so its routing can still
-leave a load over the 320 ps limit at SS. A step on the routed wires then gives
-the driver of every load above 304 ps (95% of the limit) the SLVT cell of the
-same size. Its pins are the same, so no wire moves and the extracted
-parasitics stay valid. The 5% margin covers the difference between our
-extraction and that of the sign-off command.
+The last ECO round repairs on estimated wires for the nets it changes, so its
+routing can still leave a load over the 320 ps limit at SS or a path some
+picoseconds short. A Vt step on the routed wires then repairs by giving cells
+their twin of another Vt, which has the same size and pins, so no wire moves
+and the extracted parasitics stay valid:
+
+- the driver of every load above 304 ps (95% of the limit) takes its SLVT twin;
+- on each path under 5 ps of setup slack at SS, the LVT cell with the largest
+  delay takes its SLVT twin, one at a time, and a swap that takes the worst
+  hold slack at FF below 3 ps and below its value before is undone;
+- each register under 3 ps of hold slack at FF has the clock buffers above
+  it, leaf first, tried with their SLVT twin, which brings its clock earlier;
+  a swap is kept only if it raises that slack and leaves the worst setup
+  slack, the worst hold slack and the slew count no worse than the aims.
+
+The margins cover the difference between our extraction and that of the
+sign-off command.
 
 Verification
 ------------

@@ -420,13 +420,21 @@ if {$round >= $closing_round} {
     }
   }
 
+  # The taps farthest off their aim choose first. In run E25 the stream table's tap came last in both rounds, at
+  # 146 ps of advance, and the two sources that would have brought it within 3.4 ps of its aim had each just
+  # taken another tap that was 20 to 40 ps off.
   set sram_advance_aim 65.0
   set taken_sources {}
   set source_arrivals [dict create]
   foreach inst $tap_sources {
     dict set source_arrivals $inst [arrival_ff [get_pins [$inst getName]/Y]]
   }
+  set tap_errors {}
   foreach pin $sram_clock_pins {
+    lappend tap_errors [list $pin [expr {abs($register_mean_ff - [arrival_ff $pin] - $sram_advance_aim)}]]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $tap_errors] {
+    set pin [lindex $entry 0]
     set advance [expr {$register_mean_ff - [arrival_ff $pin]}]
     if {abs($advance - $sram_advance_aim) <= 15.0} {
       continue
@@ -475,6 +483,32 @@ if {$round >= $closing_round} {
       $tap_input connect [[$best findITerm Y] getNet]
     }
   }
+}
+
+# EARLY PORT REGISTERS AT FF
+# Rounds 1 to 3 judge early port registers at SS. A register whose clock path is mostly trunk buffers, and little
+# wire, is further ahead of the mean at FF than at SS. In run E25 drain.retire[1] was 18.2 ps early at SS and
+# 31.9 ps at FF, against the window of 30, behind its ECO clock buffer. The final round gives a port register
+# more than 25 ps early at FF one more clock buffer of its own, which adds about 19 ps at FF and 29 ps at SS
+# (eco_clock_port_buffer_126239 in E25), provided that this leaves it within 25 ps of the mean at SS.
+set early_pins_ff {}
+set early_port_buffers_ff 0
+if {$round == $final_round} {
+  sta::worst_slack -max
+  set arrivals [register_arrivals $clock_pins]
+  set register_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+  foreach name $port_cells {
+    if {![dict exists $arrivals $name]} {
+      continue
+    }
+    set pin [get_pins $name/CLK]
+    set offset_ff [expr {[arrival_ff $pin] - $register_mean_ff}]
+    set offset_ss [expr {[dict get $arrivals $name] - $register_mean}]
+    if {$offset_ff < -25.0 && $offset_ss + 29.0 <= 25.0} {
+      lappend early_pins_ff $pin
+    }
+  }
+  set early_port_buffers_ff [buffer_clock_sinks $early_pins_ff eco_clock_port_ff]
 }
 
 # WIRES OF CHANGED NETS
@@ -609,9 +643,16 @@ if {$round >= $closing_round} {
   buffer_slew_loads [expr {$round == $final_round}]
 }
 
+# The final round repairs hold with 10 ps of margin. In run E25 its repair left +5.0 ps on the req_in_data paths
+# into the first payload rank, and a fresh reading of its routed database gave -0.4 ps. The Vt step after it
+# can bring a capture clock earlier, but not that of the registers that the port budgets count from.
+set hold_margin 5
+if {$round == $final_round} {
+  set hold_margin 10
+}
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 stage_done repair
 
@@ -700,6 +741,7 @@ foreach label {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps hold_tns_ff_ps max
 puts $report ""
 puts $report "clock_slew_sinks  [llength $slow_sinks] on $slow_sink_buffers buffers"
 puts $report "early_port_regs   [llength $early_pins] on $early_port_buffers buffers"
+puts $report "early_port_regs_ff [llength $early_pins_ff] on $early_port_buffers_ff buffers"
 puts $report "late_port_regs    [llength $late_pins], $removed_buffers clock buffers out, $resized_buffers sized up"
 puts $report "late_leaves       [llength $moved_leaves] driven from an earlier clock net"
 foreach entry $moved_leaves {

@@ -1,0 +1,246 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# VT STEP
+# The final ECO round repairs on estimated wires for the nets it changes, and its routing can still move a figure
+# by some picoseconds. This step repairs what is left on the routed wires and their extracted parasitics, and
+# only by giving a cell its twin of another Vt. The twin has the same size and pins, so every wire and every cell
+# stays where it is, and the parasitics read here stay exact.
+read_checkpoint $build_dir/9_eco_5.odb
+read_spef $build_dir/9_eco_5.spef
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+set slew_limit 320.0
+set slew_aim [expr {0.95 * $slew_limit}]
+
+proc timing_summary {} {
+  return [list \
+    [format %.1f [sta::worst_slack -max -corner SS]] \
+    [format %.1f [sta::total_negative_slack -max -corner SS]] \
+    [format %.1f [sta::worst_slack -min -corner FF]] \
+    [format %.1f [sta::total_negative_slack -min -corner FF]] \
+    [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+
+# A limit on the design binds the SRAM pins too, which have no limit in their views, so their pins are left out.
+proc slow_loads {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set loads {}
+  foreach line [split $slew_report \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name slew]} {
+      error "eco_vt: slew report line not read: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend loads [list $name $slew]
+  }
+  return $loads
+}
+
+set summary_before [timing_summary]
+
+# DRIVERS OF SLOW LOADS
+# The final round repairs slew before its routing, and its routing can still lengthen a net (run E21: a 52 um hop
+# from AOI22x1 _080703_ reached 324 ps at SS against the 320 ps limit). The driver of each such net takes its SLVT
+# twin. Loads within 5% of the limit are taken as well, since the sign-off command extracts the wires again.
+set_max_transition $slew_aim [current_design]
+set loads_before [slow_loads]
+set swapped {}
+set left {}
+foreach entry $loads_before {
+  lassign $entry name slew
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+  if {$driver eq ""} {
+    lappend left [list $name $slew "port driver"]
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $master]} {
+    if {[lsearch -exact -index 1 $swapped [$inst getName]] < 0} {
+      lappend left [list $name $slew "SLVT driver $master"]
+    }
+    continue
+  }
+  set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]]
+  if {$twin eq "NULL"} {
+    lappend left [list $name $slew "no SLVT twin of $master"]
+    continue
+  }
+  $inst swapMaster $twin
+  lappend swapped [list $name [$inst getName] $master [$twin getName] $slew]
+}
+
+set loads_after [slow_loads]
+
+# A design limit far above the views' own leaves the views' limits binding again.
+set_max_transition 1e6 [current_design]
+# SETUP
+# In run E25 the final round read +10.1 ps on cmd_target[1] to control_3[13] after its repair, and -12.1 ps once
+# routed. Each path under the aim gives the slowest LVT cell on it its SLVT twin, one at a time, until it meets
+# the aim or has no such cell left. A faster cell also speeds the hold paths through it, so a swap that takes the
+# worst hold slack at FF below both its value before and the hold aim is undone. The aims leave room for the
+# sign-off command's own extraction, which read hold 1.0 ps worse than this step on E25.
+set setup_aim 5.0
+set hold_aim 3.0
+
+proc vt_twin {inst flavor} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base own_flavor] || $own_flavor eq $flavor} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base$flavor]
+}
+
+proc worst_path {path_delay corner aim skipped} {
+  foreach path [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 100 \
+    -endpoint_path_count 1 -sort_by_slack -slack_max $aim] {
+    if {[get_full_name [get_property $path endpoint]] ni $skipped} {
+      return $path
+    }
+  }
+  return ""
+}
+
+set setup_swaps {}
+set setup_left {}
+set undone {}
+while {[set path [worst_path max SS $setup_aim [lsearch -all -inline -index 0 -subindices $setup_left *]]] ne ""} {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  set candidates {}
+  set previous_arrival {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous_arrival ne {} && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ni $undone && [vt_twin $inst SL] ne "NULL"} {
+        lappend candidates [list $inst [expr {$arrival - $previous_arrival}]]
+      }
+    }
+    set previous_arrival $arrival
+  }
+  if {$candidates eq {}} {
+    lappend setup_left [list $endpoint [format %.1f $slack]]
+    continue
+  }
+
+  set inst [lindex [lsort -real -decreasing -index 1 $candidates] 0 0]
+  set master [$inst getMaster]
+  set hold_before [sta::worst_slack -min -corner FF]
+  $inst swapMaster [vt_twin $inst SL]
+  if {[sta::worst_slack -min -corner FF] < min($hold_before, $hold_aim)} {
+    $inst swapMaster $master
+    lappend undone $inst
+  } else {
+    lappend setup_swaps [list [$inst getName] [$master getName] $endpoint [format %.1f $slack]]
+  }
+}
+
+# HOLD
+# The hold paths left in run E25 came from req_in_data into the first payload rank. The final round had buffered
+# them to +5.0 ps, and its routing left them at -3.4 ps. A slower data path would need a new cell and new wires,
+# so the capture register's clock comes earlier instead: its leaf buffer, and then the leaf's parent, are tried
+# with their SLVT twin. Higher buffers are left alone, since a swap there moves a whole gated tree and the clock
+# mean with it. A swap is kept if it raises the endpoint's hold slack, takes neither the worst hold slack at FF nor
+# the worst setup slack at SS below both its value before and its aim, and adds no slew violation.
+proc endpoint_hold_slack {endpoint} {
+  set path [lindex [find_timing_paths -path_delay min -corner FF -to $endpoint] 0]
+  return [get_property $path slack]
+}
+
+set hold_swaps {}
+set hold_left {}
+while {[set path [worst_path min FF $hold_aim [lsearch -all -inline -index 0 -subindices $hold_left *]]] ne ""} {
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  set clock_pin [get_property $path endpoint_clock_pin]
+  set taken 0
+  if {$clock_pin ne "" && $clock_pin ne "NULL"} {
+    set driver [[[sta::sta_to_db_pin $clock_pin] getNet] getFirstOutput]
+    set level 0
+    while {!$taken && $level < 2 && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      incr level
+      set inst [$driver getInst]
+      set twin [vt_twin $inst SL]
+      if {$twin ne "NULL"} {
+        set master [$inst getMaster]
+        set hold_before [sta::worst_slack -min -corner FF]
+        set setup_before [sta::worst_slack -max -corner SS]
+        set slew_before [sta::max_slew_violation_count]
+        $inst swapMaster $twin
+        if {[endpoint_hold_slack $endpoint] > $slack + 0.1
+          && [sta::worst_slack -min -corner FF] >= min($hold_before, $hold_aim)
+          && [sta::worst_slack -max -corner SS] >= min($setup_before, $setup_aim)
+          && [sta::max_slew_violation_count] <= $slew_before} {
+          lappend hold_swaps [list [$inst getName] [$master getName] $endpoint [format %.1f $slack] \
+            [format %.1f [endpoint_hold_slack $endpoint]]]
+          set taken 1
+        } else {
+          $inst swapMaster $master
+        }
+      }
+      set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+  }
+  if {!$taken} {
+    lappend hold_left [list $endpoint [format %.1f $slack]]
+  }
+}
+
+set summary_after [timing_summary]
+
+write_db $build_dir/9_eco.odb
+file copy -force $build_dir/9_eco_5.spef $build_dir/9_eco.spef
+
+# REPORT
+set report [open $reports_dir/eco_vt.txt w]
+puts $report [format "%-22s %12s %12s" figure before after]
+foreach label {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps hold_tns_ff_ps max_slew_pins max_cap_pins} \
+  before $summary_before after $summary_after {
+  puts $report [format "%-22s %12s %12s" $label $before $after]
+}
+puts $report ""
+puts $report "loads over [format %.0f $slew_aim] ps  [llength $loads_before] before, [llength $loads_after] after"
+puts $report "swapped_drivers   [llength $swapped]"
+foreach entry $swapped {
+  puts $report [format "  %-28s %-14s %-24s to %-24s load at %s ps" {*}$entry]
+}
+puts $report "left              [llength $left]"
+foreach entry $left {
+  puts $report [format "  %-28s %8s ps  %s" {*}$entry]
+}
+foreach entry $loads_after {
+  puts $report [format "  after  %-28s %8s ps" {*}$entry]
+}
+puts $report ""
+puts $report "setup_swaps       [llength $setup_swaps] to SLVT, [llength $undone] undone for hold"
+foreach entry $setup_swaps {
+  puts $report [format "  %-16s %-24s for %-52s at %7s ps" {*}$entry]
+}
+puts $report "setup_left        [llength $setup_left]"
+foreach entry $setup_left {
+  puts $report [format "  %-60s %7s ps" {*}$entry]
+}
+puts $report "hold_swaps        [llength $hold_swaps] clock buffers to SLVT"
+foreach entry $hold_swaps {
+  puts $report [format "  %-36s %-20s for %-32s %7s to %7s ps" {*}$entry]
+}
+puts $report "hold_left         [llength $hold_left]"
+foreach entry $hold_left {
+  puts $report [format "  %-60s %7s ps" {*}$entry]
+}
+close $report
