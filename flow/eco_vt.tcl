@@ -207,6 +207,13 @@ write_db $build_dir/9_eco.odb
 file copy -force $build_dir/9_eco_5.spef $build_dir/9_eco.spef
 
 # REPORT
+proc report_entries {report heading entries line_format} {
+  puts $report [format "%-17s %s" [lindex $heading 0] [lindex $heading 1]]
+  foreach entry $entries {
+    puts $report [format "  $line_format" {*}$entry]
+  }
+}
+
 set report [open $reports_dir/eco_vt.txt w]
 puts $report [format "%-22s %12s %12s" figure before after]
 foreach label {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps hold_tns_ff_ps max_slew_pins max_cap_pins} \
@@ -215,32 +222,14 @@ foreach label {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps hold_tns_ff_ps max
 }
 puts $report ""
 puts $report "loads over [format %.0f $slew_aim] ps  [llength $loads_before] before, [llength $loads_after] after"
-puts $report "swapped_drivers   [llength $swapped]"
-foreach entry $swapped {
-  puts $report [format "  %-28s %-14s %-24s to %-24s load at %s ps" {*}$entry]
-}
-puts $report "left              [llength $left]"
-foreach entry $left {
-  puts $report [format "  %-28s %8s ps  %s" {*}$entry]
-}
-foreach entry $loads_after {
-  puts $report [format "  after  %-28s %8s ps" {*}$entry]
-}
+report_entries $report [list swapped_drivers [llength $swapped]] $swapped "%-28s %-14s %-24s to %-24s load at %s ps"
+report_entries $report [list left [llength $left]] $left "%-28s %8s ps  %s"
+report_entries $report [list after_swaps "[llength $loads_after] loads"] $loads_after "%-28s %8s ps"
 puts $report ""
-puts $report "setup_swaps       [llength $setup_swaps] to SLVT, [llength $undone] undone for hold"
-foreach entry $setup_swaps {
-  puts $report [format "  %-16s %-24s for %-52s at %7s ps" {*}$entry]
-}
-puts $report "setup_left        [llength $setup_left]"
-foreach entry $setup_left {
-  puts $report [format "  %-60s %7s ps" {*}$entry]
-}
-puts $report "hold_swaps        [llength $hold_swaps] clock buffers to SLVT"
-foreach entry $hold_swaps {
-  puts $report [format "  %-36s %-20s for %-32s %7s to %7s ps" {*}$entry]
-}
-puts $report "hold_left         [llength $hold_left]"
-foreach entry $hold_left {
-  puts $report [format "  %-60s %7s ps" {*}$entry]
-}
+report_entries $report [list setup_swaps "[llength $setup_swaps] to SLVT, [llength $undone] undone for hold"] \
+  $setup_swaps "%-16s %-24s for %-52s at %7s ps"
+report_entries $report [list setup_left [llength $setup_left]] $setup_left "%-60s %7s ps"
+report_entries $report [list hold_swaps "[llength $hold_swaps] clock buffers to SLVT"] $hold_swaps \
+  "%-36s %-20s for %-32s %7s to %7s ps"
+report_entries $report [list hold_left [llength $hold_left]] $hold_left "%-60s %7s ps"
 close $report
