@@ -71,6 +71,9 @@ E24   d128f02   cb4ea4a   GDS         +9.3       0         +1.4       -        0
 T6    d128f02   b177a1a   final db    +6.0       0         +3.8       -        0     8,707
 R7    d128f02   98e5d34   det. route  -121.5     -2,452    -13.5      0        0     8,707
 E25   d128f02   98e5d34   GDS         -12.1      -14       -1.4       -        0     8,707
+T7a   d128f02   work tree final db    +6.4       0         +2.8       -        0     8,707
+T7b   d128f02   df46a24   final db    +6.4       0         +0.8       -        0     8,707
+T8    d128f02   10800d2   final db    +5.1       0         +4.0       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -170,6 +173,12 @@ E25   d128f02   98e5d34   GDS         -12.1      -14       -1.4       -        0
   the ECO onwards at 98e5d34, with the own checks and the sign-off run
   started by hand after the views. R7's slack is the ECO stage's extraction
   before round 1, E25's the sign-off command's.
+- T7a, T7b and T8 ("Vt step after the last routing"): the Vt step alone on
+  E25's round-5 database, first climbing every clock buffer above a register
+  (T7a, not committed), then stopping at the leaf's parent (T7b); and rounds
+  4 and 5 of the ECO with the Vt step on E25's round-3 database (T8). T7a's
+  and T8's slack is the sign-off command's (slack, clocks and electrical
+  groups only), T7b's the final stage's.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

@@ -15,24 +15,24 @@ The picture is the routed design of run E24: the ways and tables at the west
 end of the two macro bands, the 16 range slots along them, and the central
 channel between the bands. E24 is one `make signoff` of the flow of commit
 cb4ea4a (RTL of commit d128f02), whose placement stage fixes the bus plan
-stations for a second global placement: the flow to GDS with the five rounds
-of the post-route ECO stage and the slew step, the views, the own checks and
-the whole sign-off run, without a stop or a hand edit. Its clone took the
-synthesis, floorplan, grid and scan databases of an earlier build of the same
-inputs. The latest run, R7 and E25, routes the same placement with the ECO
-of commit 98e5d34. The runs are listed in the runs table (runs/).
+stations for a second global placement. Runs R7/E25 and trial T8 route the
+same placement with later ECO stages. The runs are listed in the runs table
+(runs/).
 
 ## Targets and results
 
-The block is **not signed off**. On run E25 (commit 98e5d34, record
-"Bounded clock moves in the ECO") the sign-off command gives **SIGNOFF
-FAIL** with 27 groups passed and one failed: slack, with setup at -12.1 ps
-on 2 endpoints and hold at -1.4 ps on 5 input paths. Slew, port skew and the
-record, which E24 missed, now pass. Every own check passes but the clock
-report at FF (one port register 1.9 ps outside its window, one SRAM tap at
-153.1 ps of advance). The misses stand in signoff/pending with their
-figures. The last SIGNOFF PASS, E23 (commit 9fbcf7c), broke 16 of the 46 bus
-plan rules. Figures are from E25 unless the row says otherwise.
+The block is **not signed off**. The last whole sign-off run, E25 (commit
+98e5d34, record "Bounded clock moves in the ECO"), gives **SIGNOFF FAIL**
+with 27 groups passed and one failed: slack, with setup at -12.1 ps on 2
+endpoints and hold at -1.4 ps on 5 input paths. The Vt step of commit
+10800d2 repairs both on the routed wires: trial T8 (record "Vt step after
+the last routing"), which ran the last two ECO rounds and the Vt step on
+E25's round-3 database, passes the command's slack, clocks and electrical
+groups (setup +5.1 ps, hold +4.0 ps); the other groups were not run on it.
+On T8 the own clock report misses only on the SRAM advance of two range
+slots at FF (93.1 and 91.4 ps against 90), which stands in signoff/pending.
+The last SIGNOFF PASS, E23 (commit 9fbcf7c), broke 16 of the 46 bus plan
+rules. Figures are from E25 unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,11 +40,11 @@ plan rules. Figures are from E25 unless the row says otherwise.
 | Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E25 |
 | Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, E25 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | signoff mutants, E25 |
-| Setup at SS, extracted | met | **missed**: -12.1 ps on 2 endpoints (`cmd_target` to `control_3[13]`); +9.3 ps on E24 | signoff slack, E25 |
-| Hold at SS, TT and FF, extracted | met | **missed**: -1.4 ps at FF on 5 `req_in_data` paths; +1.4 ps on E24 | signoff slack, E25 |
+| Setup at SS, extracted | met | **missed** on E25: -12.1 ps on 2 endpoints (`cmd_target` to `control_3[13]`); +5.1 ps on T8 | signoff slack, E25 and T8 |
+| Hold at SS, TT and FF, extracted | met | **missed** on E25: -1.4 ps at FF on 5 `req_in_data` paths; +4.0 ps on T8 | signoff slack, E25 and T8 |
 | Port registers (sign-off) | within 50 ps of the clock mean | 28.5 ps at worst over the corners (`drain.retire[1]`), 0 of 1,427 over; 182 ps on E24 | signoff clocks, E25 |
 | Clock pin slew (sign-off) | at most 60 ps at TT | 51.8 ps | signoff clocks, E25 |
-| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | **missed**: SRAM advance 47.5 to 153.1 ps (stream table alone over 90), `drain.retire[1]` 31.9 ps before the mean at FF | own clock report, E25 (estimate) |
+| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | **missed**: SRAM advance 48.7 to 93.1 ps (range slots 0 and 2 over 90); port registers within 22.0 ps | own clock report, T8 (estimate) |
 | Slew and capacitance | Liberty and SDC limits | pass; 25 pins over 0.32 ns on E24 | signoff electrical, E25 |
 | Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 81,530 placed | signoff size and own cell mix, E25 |
 | SLVT share | at most 35% | 0.32% of cells (260 of 81,530) | own cell mix, E25 |
@@ -100,7 +100,7 @@ Closed:
 - the flow from synthesis to GDS, run by `make` stage by stage: scan swap
   and stitch, clock tree with the SRAM taps and the port-register branches,
   global route with repair and a full reroute, detailed route, fill, a
-  post-route ECO in five rounds on extracted parasitics with a slew step
+  post-route ECO in five rounds on extracted parasitics with a Vt step
   after the last routing, extraction and a GDS
   stream that keeps every routed shape;
 - a clock tree and global route that repeat exactly (commit 5fad721, runs G5
@@ -119,6 +119,16 @@ Closed:
   before the SRAM tap and slew steps;
 - the slew left by the last ECO routing: a step after it gives the drivers of
   loads over 304 ps their SLVT twin on the routed wires (commit a0e0b90);
+- the last picoseconds of setup and hold after the last ECO routing (commits
+  df46a24 and 10800d2, record "Vt step after the last routing"): the Vt step
+  swaps the slowest LVT cell of each short setup path, and the clock leaf or
+  its parent of each short hold register, for its SLVT twin on the routed
+  wires; with the final round's hold margin at 10 ps, trial T8 passes the
+  command's slack group;
+- the stream table's SRAM tap and `drain.retire[1]` in the own clock report
+  (same record): the taps farthest off their aim choose first, and the final
+  round gives a port register more than 25 ps early at FF a further clock
+  buffer (T8: 58.6 ps of advance, -22.0 ps);
 - runs/signoff.csv from E13's `--record` run, with the wire length renewed
   from E24's routing check;
 - slew and port skew at sign-off (commits b177a1a and 98e5d34, record
@@ -143,13 +153,12 @@ Closed:
   (P5a to P5c, P6 to P7b, P9a to P9d) are in their records.
 
 Open:
-- sign-off of the current flow (E25, record "Bounded clock moves in the
-  ECO"): setup at -12.1 ps on the transition judge (`cmd_target` to
-  `control_3[13]`) and hold at -1.4 ps on five `req_in_data` input paths at
-  FF, in both modes; and the own clock report at FF (`drain.retire[1]`
-  31.9 ps before the mean, the stream table's SRAM tap at 153.1 ps of
-  advance). Each stands in signoff/pending. No ECO round or scripted fix ran
-  after E25. Hand-off views come from the current flow, so they are E25's;
+- sign-off of the current flow: no whole sign-off run has been made with the
+  Vt step. T8 ran only the slack, clocks and electrical groups. E25, the
+  last whole run, misses setup (-12.1 ps) and hold (-1.4 ps);
+- the own clock report at FF on T8: the SRAM taps of range slots 0 and 2 at
+  93.1 and 91.4 ps of advance (window 45 to 90); slot 0's tap was moved in
+  the final round to a source 9.2 ps off its aim and drifted once routed;
 - one uninterrupted `make signoff` of the current flow from an empty folder:
   R7 started from an empty folder but changed commit once before its ECO
   stage and ran its own checks and sign-off run by hand;
@@ -185,11 +194,18 @@ Known weaknesses:
   measured (E19: range slot 3 at 85.8 ps); a second pass on estimated wires
   stopped repair with EST-0104 (E20) and is not in the flow; a source takes
   one moved tap a round, so a tap handled late can find none (E25: the
-  stream table at 153.1 ps); the scaled input wire of commit 98e5d34 has
-  been run only in R7, and the tap's own delay is still taken as measured;
-- the slew step only swaps a driver for its SLVT twin; a slow load whose
-  driver is already SLVT or a port is reported as left and is not repaired,
-  and the step's own timing summary covers the functional mode only;
+  stream table at 153.1 ps, before the taps farthest off their aim chose
+  first); moved taps still drift by up to 28 ps once routed (T8: range slot
+  0), and the tap's own delay is still taken as measured;
+- the Vt step only swaps cells for their SLVT twin: a slow load whose driver
+  is already SLVT or a port, a setup path with no LVT cell left, and a hold
+  path into a register whose leaf and parent are already SLVT are reported
+  as left and not repaired; the step times the functional mode only, and
+  each swap it keeps for hold brings a clock leaf earlier, which the own
+  clock report sees but the step does not check;
+- hold on the input paths into the registers that the port budgets count
+  from cannot be repaired by their clock, since the budget moves with it; it
+  rests on the final round's 10 ps margin (T7b: +0.8 ps without it);
 - `repair_timing` switches the parasitics source to detailed routing once
   the design is routed, so a round in which design repair changes nothing
   can still stop on a net without parasitics (EST-0104); it has not happened
