@@ -74,6 +74,8 @@ E25   d128f02   98e5d34   GDS         -12.1      -14       -1.4       -        0
 T7a   d128f02   work tree final db    +6.4       0         +2.8       -        0     8,707
 T7b   d128f02   df46a24   final db    +6.4       0         +0.8       -        0     8,707
 T8    d128f02   10800d2   final db    +5.1       0         +4.0       -        0     8,707
+R8    d128f02   10800d2   det. route  -96.8      -267      -          0        0     8,707
+E26   d128f02   10800d2   GDS         +5.0       0         +5.1       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -179,6 +181,11 @@ T8    d128f02   10800d2   final db    +5.1       0         +4.0       -        0
   4 and 5 of the ECO with the Vt step on E25's round-3 database (T8). T7a's
   and T8's slack is the sign-off command's (slack, clocks and electrical
   groups only), T7b's the final stage's.
+- R8 and E26 ("Vt step after the last routing"): ``make signoff`` in a
+  fresh clone from an empty folder, synthesis to routing at f48f77e and the
+  ECO onwards at 10800d2, make started once again at the ECO stage; the
+  own checks and the sign-off run ran inside make. R8's slack is the ECO
+  stage's extraction before round 1, E26's the sign-off command's.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

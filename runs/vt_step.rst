@@ -107,3 +107,42 @@ step corrects.
 
 T7 and T8 ran in work trees beside run R8, with 14 threads for the rounds and
 4 for the other steps, and only the groups named were run.
+
+Run R8 and E26
+--------------
+
+R8 is ``make signoff`` in a fresh clone from an empty build folder, started
+at commit f48f77e. When it reached the ECO stage, make was stopped, the clone
+took commit 10800d2, and make was started again in the same folder, which
+kept synthesis to routing by their stamps. Before the sign-off run the clone
+took commit 99f3cf7, which changes only signoff/pending and this record.
+The own checks and the sign-off run ran inside make, with 4 threads.
+
+R8's routing differed from R7's: the ECO stage read -96.8 ps before round 1,
+against -121.5 ps, so its rounds are not those of T8.
+
+=========================================== ================ ================
+Figure                                      E25              E26
+=========================================== ================ ================
+ECO rounds 1 to 5, setup after routing (ps) -50.0 ... -12.1  -14.7 ... -0.4
+ECO round 5, hold at FF after routing (ps)  -3.4             +4.9
+Vt step: setup / hold swaps                 -                1 / 0
+Sign-off setup at SS (ps)                   -12.1            +5.0
+Sign-off hold (ps)                          -1.4 at FF       +5.1
+Wire length (um)                            788,854          787,030
+Cells / SLVT                                81,530 / 260     81,791 / 227
+Own clock report, port registers (ps)       -31.9 at FF      -24.8 at FF, +38.2 at SS
+Own clock report, SRAM advance at FF (ps)   47.5 to 153.1    47.8 to 91.3
+=========================================== ================ ================
+
+E26 is the sign-off command's run on R8's final database::
+
+    figures: ... wire_length_um=7.8703e+05 power_mw=123.77 period_ns=1 setup_slack_ns=0.005047 hold_slack_ns=0.00505 ...
+    SIGNOFF PASS tdi_lock: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The own checks pass but for the clock report (``own checks failed:
+clock-report``, so make exited with an error): range slot 10's SRAM tap came
+to 91.3 ps of advance at FF, and ``status_queue.next_pointer[0]`` came 38.2 ps
+after the register mean at SS. The sign-off command's port skew check, whose
+window is 50 ps, passes. Both stand in signoff/pending. The cause of the late
+queue pointer was not traced in this session.
