@@ -15,55 +15,52 @@ The picture is the routed design of run E24: the ways and tables at the west
 end of the two macro bands, the 16 range slots along them, and the central
 channel between the bands. E24 is one `make signoff` of the flow of commit
 cb4ea4a (RTL of commit d128f02), whose placement stage fixes the bus plan
-stations for a second global placement. Runs R7/E25 and trial T8 route the
+stations for a second global placement. Runs R7/E25 and R8/E26 route the
 same placement with later ECO stages. The runs are listed in the runs table
 (runs/).
 
 ## Targets and results
 
-The block is **not signed off**. The last whole sign-off run, E25 (commit
-98e5d34, record "Bounded clock moves in the ECO"), gives **SIGNOFF FAIL**
-with 27 groups passed and one failed: slack, with setup at -12.1 ps on 2
-endpoints and hold at -1.4 ps on 5 input paths. The Vt step of commit
-10800d2 repairs both on the routed wires: trial T8 (record "Vt step after
-the last routing"), which ran the last two ECO rounds and the Vt step on
-E25's round-3 database, passes the command's slack, clocks and electrical
-groups (setup +5.1 ps, hold +4.0 ps); the other groups were not run on it.
-On T8 the own clock report misses only on the SRAM advance of two range
-slots at FF (93.1 and 91.4 ps against 90), which stands in signoff/pending.
-The last SIGNOFF PASS, E23 (commit 9fbcf7c), broke 16 of the 46 bus plan
-rules. Figures are from E25 unless the row says otherwise.
+The sign-off command gives **SIGNOFF PASS** on run E26 (flow of commit
+10800d2, RTL of commit d128f02, record "Vt step after the last routing"),
+with 28 groups passed and none failed. The block is still **not signed
+off**, because one own check misses: the clock report puts range slot 10's
+SRAM tap at 91.3 ps of advance at FF (window 45 to 90) and one status queue
+pointer 38.2 ps after the register mean at SS (window 30; the command's own
+port skew window of 50 ps passes). Both stand in signoff/pending. Every
+other own check passes on E26. Figures are from E26 unless the row says
+otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E25 |
-| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E25 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, E25 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control | signoff mutants, E25 |
-| Setup at SS, extracted | met | **missed** on E25: -12.1 ps on 2 endpoints (`cmd_target` to `control_3[13]`); +5.1 ps on T8 | signoff slack, E25 and T8 |
-| Hold at SS, TT and FF, extracted | met | **missed** on E25: -1.4 ps at FF on 5 `req_in_data` paths; +4.0 ps on T8 | signoff slack, E25 and T8 |
-| Port registers (sign-off) | within 50 ps of the clock mean | 28.5 ps at worst over the corners (`drain.retire[1]`), 0 of 1,427 over; 182 ps on E24 | signoff clocks, E25 |
-| Clock pin slew (sign-off) | at most 60 ps at TT | 51.8 ps | signoff clocks, E25 |
-| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | **missed**: SRAM advance 48.7 to 93.1 ps (range slots 0 and 2 over 90); port registers within 22.0 ps | own clock report, T8 (estimate) |
-| Slew and capacitance | Liberty and SDC limits | pass; 25 pins over 0.32 ns on E24 | signoff electrical, E25 |
-| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 81,530 placed | signoff size and own cell mix, E25 |
-| SLVT share | at most 35% | 0.32% of cells (260 of 81,530) | own cell mix, E25 |
-| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.66% routed | S4, E25 |
+| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E26 |
+| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E26 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches (E25's figures; RTL and bench unchanged since) | signoff coverage, pass on E26 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control (E25's figures) | signoff mutants, pass on E26 |
+| Setup at SS, extracted | met | +5.0 ps; -12.1 ps on E25 | signoff slack, E26 |
+| Hold at SS, TT and FF, extracted | met | +5.1 ps; -1.4 ps on E25 | signoff slack, E26 |
+| Port registers (sign-off) | within 50 ps of the clock mean | 28.5 ps at worst over the corners on E25 (`drain.retire[1]`), 0 of 1,427 over; 182 ps on E24 | signoff clocks, E25; pass on E26 |
+| Clock pin slew (sign-off) | at most 60 ps at TT | 51.8 ps on E25 | signoff clocks, E25; pass on E26 |
+| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | **missed**: SRAM advance 47.8 to 91.3 ps at FF (range slot 10 over 90); port registers -24.8 ps at FF, +38.2 ps at SS (`status_queue.next_pointer[0]`) | own clock report, E26 (estimate) |
+| Slew and capacitance | Liberty and SDC limits | pass; 25 pins over 0.32 ns on E24 | signoff electrical, E26 |
+| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 81,791 placed | signoff size and own cell mix, E26 |
+| SLVT share | at most 35% | 0.28% of cells (227 of 81,791) | own cell mix, E26 |
+| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.74% routed | S4, E26 |
 | Global route overflow | none | 0 | P12b |
-| Routing check | no marker | pass | signoff routing, E25 |
-| Antennas | none | kit has no rules (N/A) | signoff antenna, E25 |
-| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E25 |
-| DRC deck | ASAP7: no class of error beyond a stock block's | pass | signoff drc, E25 |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E25 |
-| Placement, macros, grid | pass | pass | signoff layout group, E25 |
-| Power | from the workload | 123.7 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E25 |
-| Static IR drop | at most 3% per rail | 1.60% VDD, 1.35% VSS (estimate) | signoff ir, E25 |
-| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E25 |
-| SDC, constrained, exceptions | pass | pass | signoff, E25 |
-| Record (E13's figures, E24's wire length) | within the recorded margins | pass; wire length 788,854 um against 790,475 | signoff record, E25 |
-| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E25 |
-| Four-state reset | no control output unknown | none unknown on the final netlist (E25); the RTL check runs in CI | own checks, E25 |
-| Bus plan | placed design follows it | 46 of 46 rules (placement P12b); 30 of 46 on E23's placement | own check, E25 |
+| Routing check | no marker | pass | signoff routing, E26 |
+| Antennas | none | kit has no rules (N/A) | signoff antenna, E26 |
+| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E26 |
+| DRC deck | ASAP7: no class of error beyond a stock block's | pass | signoff drc, E26 |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E26 |
+| Placement, macros, grid | pass | pass | signoff layout group, E26 |
+| Power | from the workload | 123.8 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E26 |
+| Static IR drop | at most 3% per rail | 1.60% and 1.35% (estimate) | signoff ir, E26 |
+| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E26 |
+| SDC, constrained, exceptions | pass | pass | signoff, E26 |
+| Record (E13's figures, E24's wire length) | within the recorded margins | pass; wire length 787,030 um against 790,475 | signoff record, E26 |
+| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E26 |
+| Four-state reset | no control output unknown | none unknown on the final netlist (E26); the RTL check runs in CI | own checks, E26 |
+| Bus plan | placed design follows it | 46 of 46 rules (placement P12b); 30 of 46 on E23's placement | own check, E26 |
 
 Figures that rest on the SRAM views are estimates, because the SRAM Liberty is
 typical-only and is derated by 10% at every corner. runs/signoff.csv holds the
@@ -78,7 +75,7 @@ report, a review or a failing test. The outline is fixed from that netlist's
 cell area with scan flops (9,657.0 um2) plus the 22 macros (9,299.7 um2) at
 56% and 2.5:1:
 
-| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.66% routed | S4, E25 |
+| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.74% routed | S4, E26 |
 |---|---|
 | Die width | 298.35 um |
 | Die height | 119.34 um |
@@ -123,12 +120,12 @@ Closed:
   df46a24 and 10800d2, record "Vt step after the last routing"): the Vt step
   swaps the slowest LVT cell of each short setup path, and the clock leaf or
   its parent of each short hold register, for its SLVT twin on the routed
-  wires; with the final round's hold margin at 10 ps, trial T8 passes the
-  command's slack group;
+  wires; with the final round's hold margin at 10 ps, E26 passes the
+  command's slack group (+5.0 and +5.1 ps);
 - the stream table's SRAM tap and `drain.retire[1]` in the own clock report
   (same record): the taps farthest off their aim choose first, and the final
   round gives a port register more than 25 ps early at FF a further clock
-  buffer (T8: 58.6 ps of advance, -22.0 ps);
+  buffer (E26: 47.8 to 91.3 ps of advance, -24.8 ps at FF);
 - runs/signoff.csv from E13's `--record` run, with the wire length renewed
   from E24's routing check;
 - slew and port skew at sign-off (commits b177a1a and 98e5d34, record
@@ -153,15 +150,15 @@ Closed:
   (P5a to P5c, P6 to P7b, P9a to P9d) are in their records.
 
 Open:
-- sign-off of the current flow: no whole sign-off run has been made with the
-  Vt step. T8 ran only the slack, clocks and electrical groups. E25, the
-  last whole run, misses setup (-12.1 ps) and hold (-1.4 ps);
-- the own clock report at FF on T8: the SRAM taps of range slots 0 and 2 at
-  93.1 and 91.4 ps of advance (window 45 to 90); slot 0's tap was moved in
-  the final round to a source 9.2 ps off its aim and drifted once routed;
-- one uninterrupted `make signoff` of the current flow from an empty folder:
-  R7 started from an empty folder but changed commit once before its ECO
-  stage and ran its own checks and sign-off run by hand;
+- the own clock report on E26: range slot 10's SRAM tap at 91.3 ps of
+  advance at FF, and `status_queue.next_pointer[0]` 38.2 ps after the
+  register mean at SS; the cause of the late pointer was not traced. With
+  this miss the block is not signed off, though the command passes;
+- one uninterrupted `make signoff` of a single commit from an empty folder
+  for the current flow: R8 started from an empty folder at f48f77e and took
+  commit 10800d2 at its ECO stage, where make was started again; its own
+  checks and sign-off run ran inside make. R8's routing also differed from
+  R7's (-96.8 against -121.5 ps before the ECO), which was not traced;
 - the cell count, about 1.5 times the plan's estimate, with `RANGE_SLOTS`
   kept at 16.
 
