@@ -106,6 +106,8 @@ Closed:
   their Steiner trees (commits 7a21669 and ec14599); the hold repair on the
   `status_ready` input no longer costs its setup paths (E15: -186.4 ps in
   E14's second round, +5.4 ps with the estimate);
+- SIGNOFF PASS from the command on E26 (flow of commit 10800d2), the first
+  with the bus plan stations placed, in both modes and at every corner;
 - SIGNOFF PASS on E23, as on E13, E17 and E18 before it, with the placement
   stage before the bus plan stations (run record "Slew after the last
   routing"); on E24, with the stations, timing in both modes, routing check,
