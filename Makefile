@@ -226,8 +226,9 @@ own-checks: final
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# The sign-off command and the own checks both run, and either failing fails the target.
+# The sign-off command and the own checks run side by side, and either failing fails the target.
 signoff: gds views
-	@status=0; $(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) --out build/signoff || status=1; \
+	@$(MAKE) --no-print-directory own-checks & own_checks=$$!; \
+	status=0; $(SIGNOFF) --out build/signoff || status=1; \
+	wait $$own_checks || status=1; \
 	exit $$status
