@@ -36,8 +36,8 @@ CTS_INPUTS := flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) $(FLOW)/5_place.odb
 GROUTE_INPUTS := flow/setup.tcl flow/groute.tcl $(CONSTRAINTS) $(FLOW)/6_cts.odb
 ROUTE_INPUTS := flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(FLOW)/7_groute.odb
 ECO_INPUTS := flow/setup.tcl flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(FLOW)/8_route.odb
-ECO_VT_INPUTS := flow/setup.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_5.odb
-FINAL_INPUTS := flow/setup.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco.odb
+ECO_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_5.odb
+FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco.odb
 GDS_INPUTS := flow/gds.sh $(FLOW)/final.odb
 
 # STAMPS

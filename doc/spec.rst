@@ -383,6 +383,18 @@ and the extracted parasitics stay valid:
   it, leaf first, tried with their SLVT twin, which brings its clock earlier;
   a swap is kept only if it raises that slack and leaves the worst setup
   slack, the worst hold slack and the slew count no worse than the aims.
+- each SRAM whose advance at FF lies outside 45 to 80 ps on the step's own
+  figures has its tap tried with the faster or slower twin (SLVT or RVT), and
+  each port register more than 25 ps from the register mean at SS or FF has
+  its leaf buffer and then the leaf's parent tried the same way; a swap is
+  kept if it brings that sink nearer its aim, takes no other SRAM or port
+  register further outside its aim, and meets the same timing aims.
+
+The step reads every corner in one session, which gives FF arrivals about 3%
+earlier than the clock report and the SRAM advance about 5 ps lower, so its
+advance aim of 45 to 80 ps corresponds to about 50 to 85 ps in the report.
+RVT cells are used nowhere else. The step reads their LEF into its database,
+and every later stage reads their Liberty.
 
 The margins cover the difference between our extraction and that of the
 sign-off command.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rvt_buffers.tcl]
 
 # One corner a session (FLOW_CORNERS), so that every arrival below belongs to that corner alone.
 set corner [lindex $corners 0]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rvt_buffers.tcl]
 
 # VT STEP
 # The final ECO round repairs on estimated wires for the nets it changes, and its routing can still move a figure
@@ -6,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # only by giving a cell its twin of another Vt. The twin has the same size and pins, so every wire and every cell
 # stays where it is, and the parasitics read here stay exact.
 read_checkpoint $build_dir/9_eco_5.odb
+read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 read_spef $build_dir/9_eco_5.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -98,7 +100,7 @@ set hold_aim 3.0
 
 proc vt_twin {inst flavor} {
   set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(L|SL)$} $master -> base own_flavor] || $own_flavor eq $flavor} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL|R)$} $master -> base own_flavor] || $own_flavor eq $flavor} {
     return NULL
   }
   return [[ord::get_db] findMaster $base$flavor]
@@ -201,6 +203,207 @@ while {[set path [worst_path min FF $hold_aim [lsearch -all -inline -index 0 -su
   }
 }
 
+# CLOCK WINDOWS
+# The last routing moves the clock arrivals too. In run E26 it left range slot 10's SRAM at 91.3 ps of advance at
+# FF against the window of 45 to 90, and the five status queue pointers 38.2 ps after the register mean at SS
+# against 30. A clock buffer's Vt twin moves its sinks by some picoseconds without a wire change. An SRAM outside
+# its aim gives its tap the faster or slower twin, and a port register its leaf buffer and then the leaf's parent.
+# A swap is kept if it brings its sink nearer the aim, takes no other port register or SRAM further outside its
+# aim, and keeps the timing figures as a hold swap must.
+# With every corner loaded this session reads the FF arrivals about 3% earlier than the clock report, which loads
+# one corner at a time, and the SRAM advance about 5 ps lower (trial T9 on E26: range slot 2 at 48.2 ps against
+# 53.0, slot 10 at 78.5 against 83.9). The advance aim of 45 to 80 ps on this session's figures is therefore
+# about 50 to 85 ps in the report, 5 ps inside its window. The port register aim is 5 ps inside its window.
+set port_register_aim 25.0
+set sram_advance_aim {45.0 80.0}
+
+# The arrival of a rising clock at a pin at one corner, midway between its early and late figure.
+proc arrival_at {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach min_max {min max} {
+    set paths [$vertex path_iterator rise $min_max]
+    set time {}
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [split [$path tag]] 1] eq $corner} {
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {$time eq {} || ($min_max eq "max" && $arrival > $time) || ($min_max eq "min" && $arrival < $time)} {
+          set time $arrival
+        }
+      }
+    }
+    $paths finish
+    if {$time eq {}} {
+      error "eco_vt: no clock arrival at [get_full_name $pin] at $corner"
+    }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+sta::worst_slack -max
+set register_clock_pins [dict create]
+set sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set ref_name [get_property $cell ref_name]
+  if {[string match fakeram* $ref_name]} {
+    lappend sram_clock_pins $pin
+  } elseif {![string match ICG* $ref_name]} {
+    dict set register_clock_pins [get_full_name $cell] $pin
+  }
+}
+if {[llength $sram_clock_pins] != 22} {
+  error "eco_vt: [llength $sram_clock_pins] SRAM clock pins found"
+}
+
+# A swap moves a few registers of some 13,000, so the means are taken once.
+set register_mean [dict create]
+foreach corner {SS FF} {
+  set sum 0.0
+  foreach pin [dict values $register_clock_pins] {
+    set sum [expr {$sum + [arrival_at $pin $corner]}]
+  }
+  dict set register_mean $corner [expr {$sum / [dict size $register_clock_pins]}]
+}
+
+set data_inputs [get_ports {req_in_valid req_in_data[*] status_ready credit_in[*] retire_in[*]}]
+set data_outputs [get_ports {req_out_valid req_out_data[*] status_valid status_data[*] credit_out[*]}]
+set port_names {}
+foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+  lappend port_names [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend port_names [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set port_clock_pins {}
+foreach name [lsort -unique $port_names] {
+  if {[dict exists $register_clock_pins $name]} {
+    lappend port_clock_pins [dict get $register_clock_pins $name]
+  }
+}
+
+# Each sink's distance outside its aim (negative inside it) and its offset: from the register mean at SS and FF
+# for a port register, the advance at FF for an SRAM.
+proc window_state {} {
+  global port_clock_pins sram_clock_pins register_mean port_register_aim sram_advance_aim
+  sta::worst_slack -max
+  set state [dict create]
+  foreach pin $port_clock_pins {
+    set offsets {}
+    set excess -1e9
+    foreach corner {SS FF} {
+      set offset [expr {[arrival_at $pin $corner] - [dict get $register_mean $corner]}]
+      lappend offsets $offset
+      set excess [expr {max($excess, abs($offset) - $port_register_aim)}]
+    }
+    dict set state [get_full_name $pin] [list $excess {*}$offsets]
+  }
+  lassign $sram_advance_aim advance_floor advance_ceiling
+  foreach pin $sram_clock_pins {
+    set advance [expr {[dict get $register_mean FF] - [arrival_at $pin FF]}]
+    set excess [expr {max($advance_floor - $advance, $advance - $advance_ceiling)}]
+    dict set state [get_full_name $pin] [list $excess $advance]
+  }
+  return $state
+}
+
+proc state_outside {state} {
+  set outside {}
+  dict for {name entry} $state {
+    if {[lindex $entry 0] > 0.0} {
+      lappend outside [list $name [lindex $entry 0]]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $outside]
+}
+
+# A later arrival needs a slower twin: SLVT to LVT, LVT to RVT.
+proc vt_step_twin {inst later} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|SL|R)$} $master -> base flavor]} {
+    return NULL
+  }
+  set next [dict get [expr {$later ? {SL L L R R {}} : {R L L SL SL {}}}] $flavor]
+  if {$next eq {}} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base$next]
+}
+
+set sink_pins [dict create]
+foreach pin [concat $port_clock_pins $sram_clock_pins] {
+  dict set sink_pins [get_full_name $pin] $pin
+}
+
+set window_state_before [window_state]
+set state $window_state_before
+set window_swaps {}
+set window_left {}
+foreach entry [state_outside $state] {
+  set name [lindex $entry 0]
+  if {[lindex [dict get $state $name] 0] <= 0.0} {
+    continue
+  }
+  set pin [dict get $sink_pins $name]
+  set is_sram [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]
+  if {$is_sram} {
+    set later [expr {[lindex [dict get $state $name] 1] > [lindex $sram_advance_aim 1]}]
+    set levels 1
+  } else {
+    lassign [dict get $state $name] excess offset_ss offset_ff
+    set worst_offset [expr {abs($offset_ss) > abs($offset_ff) ? $offset_ss : $offset_ff}]
+    set later [expr {$worst_offset < 0.0}]
+    set levels 2
+  }
+
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  set level 0
+  while {[lindex [dict get $state $name] 0] > 0.0 && $level < $levels && $driver ne "NULL"
+    && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    incr level
+    set inst [$driver getInst]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    set twin [vt_step_twin $inst $later]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    set hold_before [sta::worst_slack -min -corner FF]
+    set setup_before [sta::worst_slack -max -corner SS]
+    set slew_before [sta::max_slew_violation_count]
+    $inst swapMaster $twin
+    set new_state [window_state]
+    set kept [expr {[lindex [dict get $new_state $name] 0] < [lindex [dict get $state $name] 0] - 0.1
+      && [sta::worst_slack -min -corner FF] >= min($hold_before, $hold_aim)
+      && [sta::worst_slack -max -corner SS] >= min($setup_before, $setup_aim)
+      && [sta::max_slew_violation_count] <= $slew_before}]
+    if {$kept} {
+      dict for {other other_entry} $new_state {
+        if {$other ne $name && [lindex $other_entry 0] > max([lindex [dict get $state $other] 0], 0.0) + 0.1} {
+          set kept 0
+          break
+        }
+      }
+    }
+    if {$kept} {
+      lappend window_swaps [list [$inst getName] [$master getName] [$twin getName] $name \
+        [format %.1f [lindex [dict get $state $name] 0]] [format %.1f [lindex [dict get $new_state $name] 0]]]
+      set state $new_state
+    } else {
+      $inst swapMaster $master
+    }
+  }
+  if {[lindex [dict get $state $name] 0] > 0.0} {
+    lappend window_left [list $name [format %.1f [lindex [dict get $state $name] 0]]]
+  }
+}
+set window_outside_before [llength [state_outside $window_state_before]]
+set window_outside_after [llength [state_outside [window_state]]]
+
 set summary_after [timing_summary]
 
 write_db $build_dir/9_eco.odb
@@ -232,4 +435,10 @@ report_entries $report [list setup_left [llength $setup_left]] $setup_left "%-60
 report_entries $report [list hold_swaps "[llength $hold_swaps] clock buffers to SLVT"] $hold_swaps \
   "%-36s %-20s for %-32s %7s to %7s ps"
 report_entries $report [list hold_left [llength $hold_left]] $hold_left "%-60s %7s ps"
+puts $report ""
+puts $report [format "register mean at SS %.1f ps, at FF %.1f ps" [dict get $register_mean SS] [dict get $register_mean FF]]
+puts $report "sinks outside the clock aims  $window_outside_before before, $window_outside_after after"
+report_entries $report [list window_swaps "[llength $window_swaps] clock buffers"] $window_swaps \
+  "%-28s %-20s to %-20s for %-44s %6s to %6s ps outside"
+report_entries $report [list window_left [llength $window_left]] $window_left "%-60s %7s ps outside"
 close $report

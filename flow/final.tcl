@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rvt_buffers.tcl]
 
 read_checkpoint $build_dir/9_eco.odb
 

@@ -77,7 +77,7 @@ PY
 # TECHNOLOGY FILE
 # The LEF paths in the generated file count from the DEF's folder, so the DEF must stay in the flow folder.
 lefs=("$platform/lef/asap7_tech_1x_201209.lef")
-for flavor in L SL; do
+for flavor in L SL R; do
   lefs+=("$platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef")
 done
 for macro in fakeram_256x64 fakeram7_128x64 fakeram7_256x32; do
@@ -88,6 +88,7 @@ done
 
 # STREAM
 cells="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
+cells="$cells $platform/gds/asap7sc7p5t_28_R_220121a.gds"
 # The SRAM abstracts have no layout in the kit, so the stream script must let their cells stay empty.
 export GDS_ALLOW_EMPTY='fakeram.*'
 klayout -zz -rd design_name=tdi_lock -rd in_def="$flow/stream.def" -rd in_files="$cells" -rd seal_file= \

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] rvt_buffers.tcl]
 
 # One corner a session (FLOW_CORNERS). With several corners loaded the model takes its arcs across them, so the
 # fast view would get the slow clock-to-output times and lose its hold checks.

@@ -23,6 +23,7 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # The same kit LEFs as the flow, for a DEF given without a database.
 LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 LEF_FILES = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+             "asap7sc7p5t_28_R_1x_220121a.lef",
              "fakeram_256x64.lef", "fakeram7_128x64.lef", "fakeram7_256x32.lef"]
 
 

@@ -17,10 +17,10 @@ LIBERTY_GROUPS = [
     "SIMPLE_{vt}_SS_nldm_211120.lib.gz",
     "SEQ_{vt}_SS_nldm_220123.lib",
 ]
-FLAVORS = ["LVT", "SLVT"]
+FLAVORS = ["LVT", "SLVT", "RVT"]
 
 # Tap, fill and decap cells have no Liberty view and no signal pins.
-PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|SL)$")
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|SL|R)$")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(")
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][A-Za-z0-9_$]*)")
