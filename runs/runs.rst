@@ -76,6 +76,8 @@ T7b   d128f02   df46a24   final db    +6.4       0         +0.8       -        0
 T8    d128f02   10800d2   final db    +5.1       0         +4.0       -        0     8,707
 R8    d128f02   10800d2   det. route  -96.8      -267      -          0        0     8,707
 E26   d128f02   10800d2   GDS         +5.0       0         +5.1       -        0     8,707
+T9    d128f02   work tree final db    +5.1       0         +4.9       -        0     8,707
+T10   d128f02   075d533   GDS         +5.1       0         +5.1       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -186,6 +188,11 @@ E26   d128f02   10800d2   GDS         +5.0       0         +5.1       -        0
   ECO onwards at 10800d2, make started once again at the ECO stage; the
   own checks and the sign-off run ran inside make. R8's slack is the ECO
   stage's extraction before round 1, E26's the sign-off command's.
+- T9 and T10 ("Clock windows in the Vt step"): the Vt step with the clock
+  window pass on E26's round-5 database, first with the advance aim at 50 to
+  85 ps (T9, not committed, final stage and clock report only), then as
+  committed, through ``make signoff`` from the Vt step on (T10). T9's slack
+  is the Vt step's, T10's the sign-off command's.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

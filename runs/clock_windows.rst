@@ -1,0 +1,88 @@
+Clock windows in the Vt step
+============================
+
+Run E26 passed the sign-off command and missed the own clock report in two
+places: range slot 10's SRAM at 91.3 ps of advance at FF (window 45 to 90)
+and the five ``status_queue.next_pointer`` registers up to 38.2 ps after the
+register mean at SS (window 30).
+
+Causes
+------
+
+We ran the clock report on R8's round-4 database as well. Range slot 10's tap
+(``sram_clock_tap_5`` on ``clkbuf_1_1_0_clk``) was already at 87.3 ps there.
+The final round found no source within 10 ps of its aim and left it, and the
+final routing took it to 91.3 ps. Of the taps that the final round moved,
+range slot 3 went from 52.5 to 89.2 ps and slot 2 from 96.3 to 47.8 ps, so a
+move can land near either edge of the window.
+
+The queue pointers hang from ``clkbuf_leaf_5_clk_regs``. Round 4 found them
+late, sized up two leaf buffers and found no parent within 15 ps of the aim.
+They stood at 43.5 ps after the mean at SS after round 4 and 38.2 ps after
+round 5. The final round does not judge late port registers.
+
+Every clock move in the ECO is made before a routing that moves the arrivals
+again, so the last correction has to come after the last routing, without
+moving a wire.
+
+Fix
+---
+
+Commit 075d533 adds a clock window pass to the Vt step. An SRAM outside its
+aim gives its tap the faster (SLVT) or slower (RVT) twin, and a port register
+more than 25 ps off the mean at SS or FF gives its leaf buffer, then the
+leaf's parent, the twin that moves it towards the mean. A swap is kept only
+if its sink comes nearer the aim, no other SRAM or port register moves
+further outside its aim, and setup, hold and slew stay within the step's
+aims. RVT is new to the flow and is used for these buffers alone. The step
+reads the RVT LEF, and every later stage, the GDS stream, the cell mix check
+and the netlist simulation models take the RVT cells.
+
+The Vt step reads every corner in one session, and there the FF arrivals come
+about 3% earlier than in the clock report, which reads one corner a session
+(register mean 272.0 against 280.3 ps on E26). The SRAM arrivals move less
+than the registers', so the advance reads about 5 ps lower. A probe of five
+registers gave the same 9 to 11 ps difference on both the early and the late
+arrival. The cause was not traced. The step's advance aim is set on its own
+figures at 45 to 80 ps, about 50 to 85 ps in the report.
+
+Trials
+------
+
+T9 ran a first version, with the advance aim at 50 to 85 ps on the step's
+figures, on E26's round-5 database, and then the final stage and the clock
+report. T10 ran commit 075d533 the same way, then the GDS, the views, the own
+checks and the whole sign-off run, in a work tree beside run R9.
+
+================================================ ============ ============ ============
+Figure                                           E26          T9           T10
+================================================ ============ ============ ============
+Clock buffer swaps (SLVT / RVT)                  -            3 / 1        3 / 3
+SRAM advance at FF, clock report (ps)            47.8 to 91.3 53.0 to 89.2 53.0 to 84.3
+Worst port register at SS, clock report (ps)     +38.2        -22.8        -22.9
+Worst port register at FF, clock report (ps)     -24.8        -24.8        -24.8
+Setup at SS, Vt step (ps)                        +5.0         +5.1         +5.1
+Hold at FF, Vt step (ps)                         +4.9         +4.9         +4.9
+Sign-off setup at SS / hold (ps)                 +5.0 / +5.1  -            +5.1 / +5.1
+================================================ ============ ============ ============
+
+T9 moved the queue pointers' leaf and its parent to SLVT, slot 2's tap to
+SLVT and slot 10's tap to RVT. It left range slot 3 at 89.2 ps in the report,
+inside the window but over the aim by the report's figures, which is why the
+aim was lowered by the measured 5 ps.
+
+T10 is ``make signoff`` in a work tree that holds commit 075d533 and R8's
+build folder up to the last ECO round, so make redid the Vt step, the final
+stage, the GDS and the views, and ran the own checks beside the sign-off
+command. Every own check passed and so did the command::
+
+    build/flow/reports/clock_SS.txt:result                pass
+    build/flow/reports/clock_FF.txt:result                pass
+    cells             81791  (LVT 81558, SLVT 230, other 3)
+    figures: ... wire_length_um=7.8703e+05 power_mw=123.78 period_ns=1 setup_slack_ns=0.005086 hold_slack_ns=0.00505 ...
+    SIGNOFF PASS tdi_lock: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The three RVT taps are the "other" cells of the cell mix check. T10 passed
+LVS and the DRC deck with them. T10 is not a run from an empty folder. Its
+stages up to the last ECO round are R8's, made at commits f48f77e and
+10800d2, whose files for those stages are the same as 075d533's.
