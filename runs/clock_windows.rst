@@ -42,8 +42,15 @@ The Vt step reads every corner in one session, and there the FF arrivals come
 about 3% earlier than in the clock report, which reads one corner a session
 (register mean 272.0 against 280.3 ps on E26). The SRAM arrivals move less
 than the registers', so the advance reads about 5 ps lower. A probe of five
-registers gave the same 9 to 11 ps difference on both the early and the late
-arrival. The cause was not traced. The step's advance aim is set on its own
+registers on T9's final database gave 9 to 11 ps less at FF on both the
+early and the late arrival. With the corners defined as FF and SS instead,
+the same probe read the FF arrivals of the single-corner session exactly
+(265.0 and 305.1 ps on ``a_data[0]``) and the SS arrivals 15 to 16 ps later
+than with SS first. In this OpenROAD build only the first corner defined
+gets the figures of a session of its own, and we did not trace why. The ECO
+rounds and the Vt step define SS first, so their setup figures are right and
+their hold figures at FF are slightly off. The sign-off command's hold (+5.1
+ps on E26) agreed with the Vt step's (+4.9 ps) to 0.2 ps. The step's advance aim is set on its own
 figures at 45 to 80 ps, about 50 to 85 ps in the report.
 
 Trials

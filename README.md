@@ -154,13 +154,20 @@ Closed:
 Open:
 - the own clock report on E26: range slot 10's SRAM tap at 91.3 ps of
   advance at FF, and `status_queue.next_pointer[0]` 38.2 ps after the
-  register mean at SS; the cause of the late pointer was not traced. With
-  this miss the block is not signed off, though the command passes;
+  register mean at SS. With this miss the block is not signed off, though
+  the command passes. The Vt step's clock window pass (commit 075d533,
+  record "Clock windows in the Vt step") clears both on E26's databases:
+  trial T10, `make signoff` from the Vt step on, passes the command and
+  every own check (SRAM advance 53.0 to 84.3 ps at FF, port registers
+  within 24.8 ps). T10 is not a run from an empty folder;
 - one uninterrupted `make signoff` of a single commit from an empty folder
   for the current flow: R8 started from an empty folder at f48f77e and took
-  commit 10800d2 at its ECO stage, where make was started again; its own
-  checks and sign-off run ran inside make. R8's routing also differed from
-  R7's (-96.8 against -121.5 ps before the ECO), which was not traced;
+  commit 10800d2 at its ECO stage, where make was started again;
+- repeatability across clones: the placement databases of R7, R8 and the
+  next run from an empty folder differ in the order of a few objects (3 to
+  9 bytes of 38 MB), the tree databases differ, and the global route stage
+  reads -182.0, -161.0 and -117.2 ps of setup before its repair, while every
+  stage report up to the tree is the same; the cause was not traced;
 - the cell count, about 1.5 times the plan's estimate, with `RANGE_SLOTS`
   kept at 16.
 
@@ -196,12 +203,19 @@ Known weaknesses:
   stream table at 153.1 ps, before the taps farthest off their aim chose
   first); moved taps still drift by up to 28 ps once routed (T8: range slot
   0), and the tap's own delay is still taken as measured;
-- the Vt step only swaps cells for their SLVT twin: a slow load whose driver
-  is already SLVT or a port, a setup path with no LVT cell left, and a hold
-  path into a register whose leaf and parent are already SLVT are reported
-  as left and not repaired; the step times the functional mode only, and
-  each swap it keeps for hold brings a clock leaf earlier, which the own
-  clock report sees but the step does not check;
+- the Vt step swaps logic cells only for their SLVT twin, and clock buffers
+  for their SLVT or RVT twin: a slow load whose driver is already SLVT or a
+  port, a setup path with no LVT cell left, a hold path into a register
+  whose leaf and parent are already SLVT, and a clock sink whose buffers
+  have no twin left in the needed direction are reported as left and not
+  repaired; the step times the functional mode only;
+- in one OpenROAD session with several corners, only the first corner
+  defined gets the delays of a session of its own: with SS first, the FF
+  clock arrivals come about 3% early (record "Clock windows in the Vt
+  step"). The ECO rounds and the Vt step define SS first, so their hold
+  figures at FF are slightly off, and the Vt step's advance aim (45 to 80 ps)
+  is set on its own figures, about 50 to 85 ps in the clock report, which
+  loads one corner at a time;
 - hold on the input paths into the registers that the port budgets count
   from cannot be repaired by their clock, since the budget moves with it; it
   rests on the final round's 10 ps margin (T7b: +0.8 ps without it);
