@@ -163,11 +163,13 @@ Open:
 - one uninterrupted `make signoff` of a single commit from an empty folder
   for the current flow: R8 started from an empty folder at f48f77e and took
   commit 10800d2 at its ECO stage, where make was started again;
-- repeatability across clones: the placement databases of R7, R8 and the
-  next run from an empty folder differ in the order of a few objects (3 to
-  9 bytes of 38 MB), the tree databases differ, and the global route stage
-  reads -182.0, -161.0 and -117.2 ps of setup before its repair, while every
-  stage report up to the tree is the same; the cause was not traced;
+- repeatability across clones: the placement databases of R7, R8 and R9
+  differ only in the orientation of one to three status queue flops
+  (`status_queue.entry[374]`, `[1627]`, `[1757]`), which the placement
+  stage's `optimize_mirroring` flips differently from run to run; the tree
+  databases then differ, and the global route stage reads -182.0, -161.0
+  and -117.2 ps of setup before its repair, while every stage report up to
+  the tree is the same. Why the mirroring differs was not traced;
 - the cell count, about 1.5 times the plan's estimate, with `RANGE_SLOTS`
   kept at 16.
 
