@@ -93,3 +93,57 @@ The three RVT taps are the "other" cells of the cell mix check. T10 passed
 LVS and the DRC deck with them. T10 is not a run from an empty folder. Its
 stages up to the last ECO round are R8's, made at commits f48f77e and
 10800d2, whose files for those stages are the same as 075d533's.
+
+Run R9 and E27
+--------------
+
+R9 is ``make signoff`` at commit 075d533 in a fresh clone from an empty
+build folder, started once and not stopped, with the own checks running
+beside the sign-off command inside make. A first start at commit fd372b5 was
+stopped during placement when 075d533 was ready, and its folder was deleted.
+
+R9's placement differs from R8's only in the mirroring of three status queue
+flops, yet its global route read -117.2 ps before repair (R8 -161.0) and its
+ECO rounds took a path of their own. Round 4 left setup at -5.6 ps and hold
+at -6.6 ps at FF, and round 5, the last, left -5.5 and -0.3 ps. The Vt step
+gave three cells on the two short setup paths their SLVT twin, two clock
+buffers above ``data_4[149]`` theirs for hold, and the taps of range slots 10
+and 14 their RVT twin. Slot 10 stayed 2.0 ps over the step's aim, 87.4 ps in
+the clock report.
+
+=========================================== ================ ================
+Figure                                      E26              E27
+=========================================== ================ ================
+ECO before round 1, setup at SS (ps)        -96.8            -99.5
+ECO rounds 1 to 5, setup after routing (ps) -14.7 ... -0.4   -53.5 ... -5.5
+ECO round 5, hold at FF after routing (ps)  +4.9             -0.3
+Vt step: setup / hold / window swaps        1 / 0 / -        3 / 2 / 2
+Vt step: setup / hold at its end (ps)       +5.0 / +4.9      +7.7 / +3.6
+Own clock report, SRAM advance at FF (ps)   47.8 to 91.3     55.4 to 87.4
+Own clock report, port registers (ps)       +38.2 at SS      -14.3 at SS
+Cells / SLVT / RVT                          81,791 / 227 / 0 82,611 / 266 / 2
+Utilization, routed                         61.74%           61.99%
+=========================================== ================ ================
+
+Every own check passed: the clock report at SS and FF, the scan shift
+simulation (8 chains of 1,629 to 1,630 flops, no bit lost), the netlist
+latency of 9 cycles with the bench passing, the four-state check, the cell
+mix (SLVT 0.32%) and the bus plan (46 of 46)::
+
+    build/flow/reports/clock_SS.txt:result                pass
+    build/flow/reports/clock_FF.txt:result                pass
+    cells             82611  (LVT 82343, SLVT 266, other 2)
+
+E27 is the sign-off command's run inside R9's make, on R9's final database::
+
+    figures: ... wire_length_um=7.9297e+05 power_mw=123.86 period_ns=1 setup_slack_ns=0.007663 hold_slack_ns=0.004666 ...
+    SIGNOFF PASS tdi_lock: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    make exit 0
+
+The command's port skew was 14.3 ps at worst (``drain.retire[6]`` at SS),
+clock pin slew 50.6 ps at TT, IR drop 1.60% and 1.35%, coverage 100% of
+lines and 98.6% of branches, and 30 of 30 mutants were caught. R9 ran from
+15:27 to 20:20, 293 minutes, with the trials T9 and T10 and three short
+probes beside it for its first hour. The clock report row is removed from
+signoff/pending. R9's routing is not R8's, so the flow's result still
+depends on the mirroring differences listed in the README.

@@ -78,6 +78,8 @@ R8    d128f02   10800d2   det. route  -96.8      -267      -          0        0
 E26   d128f02   10800d2   GDS         +5.0       0         +5.1       -        0     8,707
 T9    d128f02   work tree final db    +5.1       0         +4.9       -        0     8,707
 T10   d128f02   075d533   GDS         +5.1       0         +5.1       -        0     8,707
+R9    d128f02   075d533   det. route  -99.5      -656      -15.9      0        0     8,707
+E27   d128f02   075d533   GDS         +7.7       0         +4.7       -        0     8,707
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -193,6 +195,10 @@ T10   d128f02   075d533   GDS         +5.1       0         +5.1       -        0
   85 ps (T9, not committed, final stage and clock report only), then as
   committed, through ``make signoff`` from the Vt step on (T10). T9's slack
   is the Vt step's, T10's the sign-off command's.
+- R9 and E27 ("Clock windows in the Vt step"): ``make signoff`` at 075d533
+  in a fresh clone from an empty folder, started once and not stopped, with
+  the own checks and the sign-off run inside make. R9's slack is the ECO
+  stage's extraction before round 1, E27's the sign-off command's.
 - P5a to P5c: placements with regions for the bus plan ("Placement regions
   for the bus plan"); their figures are in that record.
 - The clock report was run once on the P4 placement, which has no tree, and

@@ -11,56 +11,50 @@ flat ASAP7 block at 1.0 GHz with 22 SRAM macros.
 
 ![Routed tdi_lock](runs/layout.png)
 
-The picture is the routed design of run E24: the ways and tables at the west
-end of the two macro bands, the 16 range slots along them, and the central
-channel between the bands. E24 is one `make signoff` of the flow of commit
-cb4ea4a (RTL of commit d128f02), whose placement stage fixes the bus plan
-stations for a second global placement. Runs R7/E25 and R8/E26 route the
-same placement with later ECO stages. The runs are listed in the runs table
-(runs/).
+The picture is the routed design of run R9/E27: the ways and tables at the
+west end of the two macro bands, the 16 range slots along them, and the
+central channel between the bands. R9 is one uninterrupted `make signoff`
+of commit 075d533 (RTL of commit d128f02) from an empty build folder. The
+runs are listed in the runs table (runs/).
 
 ## Targets and results
 
-The sign-off command gives **SIGNOFF PASS** on run E26 (flow of commit
-10800d2, RTL of commit d128f02, record "Vt step after the last routing"),
-with 28 groups passed and none failed. The block is still **not signed
-off**, because one own check misses: the clock report puts range slot 10's
-SRAM tap at 91.3 ps of advance at FF (window 45 to 90) and one status queue
-pointer 38.2 ps after the register mean at SS (window 30; the command's own
-port skew window of 50 ps passes). Both stand in signoff/pending. Every
-other own check passes on E26. Figures are from E26 unless the row says
-otherwise.
+The block is **signed off** at commit 075d533: run R9, one `make signoff`
+from an empty build folder, gives **SIGNOFF PASS** from the sign-off command
+(E27, 28 groups passed, none failed) and every own check passes, so make
+exits with 0 (record "Clock windows in the Vt step"). signoff/pending is
+empty. Figures are from E27 unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E26 |
-| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E26 |
-| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches (E25's figures; RTL and bench unchanged since) | signoff coverage, pass on E26 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 100%, 100% in control (E25's figures) | signoff mutants, pass on E26 |
-| Setup at SS, extracted | met | +5.0 ps; -12.1 ps on E25 | signoff slack, E26 |
-| Hold at SS, TT and FF, extracted | met | +5.1 ps; -1.4 ps on E25 | signoff slack, E26 |
-| Port registers (sign-off) | within 50 ps of the clock mean | 28.5 ps at worst over the corners on E25 (`drain.retire[1]`), 0 of 1,427 over; 182 ps on E24 | signoff clocks, E25; pass on E26 |
-| Clock pin slew (sign-off) | at most 60 ps at TT | 51.8 ps on E25 | signoff clocks, E25; pass on E26 |
-| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | **missed**: SRAM advance 47.8 to 91.3 ps at FF (range slot 10 over 90); port registers -24.8 ps at FF, +38.2 ps at SS (`status_queue.next_pointer[0]`) | own clock report, E26 (estimate) |
-| Slew and capacitance | Liberty and SDC limits | pass; 25 pins over 0.32 ns on E24 | signoff electrical, E26 |
-| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 81,791 placed | signoff size and own cell mix, E26 |
-| SLVT share | at most 35% | 0.28% of cells (227 of 81,791) | own cell mix, E26 |
-| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.74% routed | S4, E26 |
+| Throughput | 512 Gb/s | 512 Gb/s | signoff goals, E27 |
+| Latency, request in to request out | exactly 9 cycles | 9 on the RTL; 9 on the final netlist | signoff goals and own netlist check, E27 |
+| Bench coverage | 90% lines and branches | 100% lines, 98.6% branches | signoff coverage, E27 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | signoff mutants, E27 |
+| Setup at SS, extracted | met | +7.7 ps | signoff slack, E27 |
+| Hold at SS, TT and FF, extracted | met | +4.7 ps | signoff slack, E27 |
+| Port registers (sign-off) | within 50 ps of the clock mean | 14.3 ps at worst over the corners (`drain.retire[6]` at SS), 0 of 1,427 over | signoff clocks, E27 |
+| Clock pin slew (sign-off) | at most 60 ps at TT | 50.6 ps | signoff clocks, E27 |
+| Clock tree (own targets) | SRAM advance 45 to 90 ps at FF, port registers within 30 ps | SRAM advance 55.4 to 87.4 ps at FF; port registers -14.3 ps at SS, -14.2 ps at FF | own clock report, R9 (estimate) |
+| Slew and capacitance | Liberty and SDC limits | pass | signoff electrical, E27 |
+| Cells | 92,000 ceiling, about 46,000 planned | 67,839 synthesized, 82,611 placed | signoff size and own cell mix, R9 |
+| SLVT share | at most 35% | 0.32% of cells (266 of 82,611; 2 RVT clock buffers) | own cell mix, R9 |
+| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.99% routed | S4, R9 |
 | Global route overflow | none | 0 | P12b |
-| Routing check | no marker | pass | signoff routing, E26 |
-| Antennas | none | kit has no rules (N/A) | signoff antenna, E26 |
-| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E26 |
-| DRC deck | ASAP7: no class of error beyond a stock block's | pass | signoff drc, E26 |
-| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E26 |
-| Placement, macros, grid | pass | pass | signoff layout group, E26 |
-| Power | from the workload | 123.8 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E26 |
-| Static IR drop | at most 3% per rail | 1.60% and 1.35% (estimate) | signoff ir, E26 |
-| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E26 |
-| SDC, constrained, exceptions | pass | pass | signoff, E26 |
-| Record (E13's figures, E24's wire length) | within the recorded margins | pass; wire length 787,030 um against 790,475 | signoff record, E26 |
-| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, E26 |
-| Four-state reset | no control output unknown | none unknown on the final netlist (E26); the RTL check runs in CI | own checks, E26 |
-| Bus plan | placed design follows it | 46 of 46 rules (placement P12b); 30 of 46 on E23's placement | own check, E26 |
+| Routing check | no marker | pass | signoff routing, E27 |
+| Antennas | none | kit has no rules (N/A) | signoff antenna, E27 |
+| LVS | ASAP7: no error beyond a stock block's | pass | signoff lvs, E27 |
+| DRC deck | ASAP7: no class of error beyond a stock block's | pass on 72 of 360 windows drawn by the command | signoff drc, E27 |
+| Equivalence, RTL match, structure, crossings | pass | pass | signoff logic group, E27 |
+| Placement, macros, grid | pass | pass | signoff layout group, E27 |
+| Power | from the workload | 123.9 mW at TT (estimate, SRAMs at the limits' read powers) | signoff power, E27 |
+| Static IR drop | at most 3% per rail | 1.60% and 1.35% (estimate) | signoff ir, E27 |
+| Bench on the synthesized and final netlists | pass | pass, 24 of 24 | signoff gatesim, E27 |
+| SDC, constrained, exceptions | pass | pass | signoff, E27 |
+| Record (E13's figures, E24's wire length) | within the recorded margins | pass; wire length 792,970 um against 790,475 | signoff record, E27 |
+| Scan | 8 chains, no bit lost | 8 chains of 1,629 to 1,630 flops, no bit lost | own scan shift simulation, R9 |
+| Four-state reset | no control output unknown | none unknown on the final netlist; the RTL check runs in CI | own checks, R9 |
+| Bus plan | placed design follows it | 46 of 46 rules | own check, R9 |
 
 Figures that rest on the SRAM views are estimates, because the SRAM Liberty is
 typical-only and is derated by 10% at every corner. runs/signoff.csv holds the
@@ -75,7 +69,7 @@ report, a review or a failing test. The outline is fixed from that netlist's
 cell area with scan flops (9,657.0 um2) plus the 22 macros (9,299.7 um2) at
 56% and 2.5:1:
 
-| Outline | 2.5:1 at 56% start | 298.35 x 119.34 um, 56.05% with scan flops, 61.74% routed | S4, E26 |
+| Outline | Value |
 |---|---|
 | Die width | 298.35 um |
 | Die height | 119.34 um |
@@ -106,8 +100,16 @@ Closed:
   their Steiner trees (commits 7a21669 and ec14599); the hold repair on the
   `status_ready` input no longer costs its setup paths (E15: -186.4 ps in
   E14's second round, +5.4 ps with the estimate);
+- signed off at commit 075d533: R9, one uninterrupted `make signoff` from an
+  empty build folder (293 minutes), gives SIGNOFF PASS (E27) in both modes
+  and at every corner, and every own check passes;
+- the own clock report (commit 075d533, record "Clock windows in the Vt
+  step"): after the last routing the Vt step gives an SRAM tap outside its
+  aim its SLVT or RVT twin, and a port register's leaf and parent likewise;
+  trial T10 on E26's databases and R9 pass at SS and FF (R9: SRAM advance
+  55.4 to 87.4 ps, port registers within 14.3 ps);
 - SIGNOFF PASS from the command on E26 (flow of commit 10800d2), the first
-  with the bus plan stations placed, in both modes and at every corner;
+  with the bus plan stations placed;
 - SIGNOFF PASS on E23, as on E13, E17 and E18 before it, with the placement
   stage before the bus plan stations (run record "Slew after the last
   routing"); on E24, with the stations, timing in both modes, routing check,
@@ -152,24 +154,15 @@ Closed:
   (P5a to P5c, P6 to P7b, P9a to P9d) are in their records.
 
 Open:
-- the own clock report on E26: range slot 10's SRAM tap at 91.3 ps of
-  advance at FF, and `status_queue.next_pointer[0]` 38.2 ps after the
-  register mean at SS. With this miss the block is not signed off, though
-  the command passes. The Vt step's clock window pass (commit 075d533,
-  record "Clock windows in the Vt step") clears both on E26's databases:
-  trial T10, `make signoff` from the Vt step on, passes the command and
-  every own check (SRAM advance 53.0 to 84.3 ps at FF, port registers
-  within 24.8 ps). T10 is not a run from an empty folder;
-- one uninterrupted `make signoff` of a single commit from an empty folder
-  for the current flow: R8 started from an empty folder at f48f77e and took
-  commit 10800d2 at its ECO stage, where make was started again;
 - repeatability across clones: the placement databases of R7, R8 and R9
   differ only in the orientation of one to three status queue flops
   (`status_queue.entry[374]`, `[1627]`, `[1757]`), which the placement
   stage's `optimize_mirroring` flips differently from run to run; the tree
   databases then differ, and the global route stage reads -182.0, -161.0
   and -117.2 ps of setup before its repair, while every stage report up to
-  the tree is the same. Why the mirroring differs was not traced;
+  the tree is the same, and the ECO rounds then take paths of their own
+  (R9 needed the Vt step for 5.5 ps of setup and 0.3 ps of hold). Why the
+  mirroring differs was not traced;
 - the cell count, about 1.5 times the plan's estimate, with `RANGE_SLOTS`
   kept at 16.
 
@@ -259,7 +252,7 @@ Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts in
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn scan place cts groute route eco final gds` | flow stages, each saving a checkpoint in build/flow |
 | `make views` | the hand-off views in build/flow/views |
-| `make signoff` | the whole flow to GDS and the views, then the own checks and the full `signoff run` (about 4 hours from a clean folder) |
+| `make signoff` | the whole flow to GDS and the views, then the own checks beside the full `signoff run` (about 5 hours from a clean folder) |
 | `make own-checks` | clock report, scan shift simulation, latency and four-state check on the final netlist, cell mix and outline, bus plan |
 | `make picture` | the layout picture in runs/ from the routed database |
 | `make model` | the Murphi models (outside CI) |
