@@ -94,8 +94,8 @@ Closed:
   post-route ECO in five rounds on extracted parasitics with a Vt step
   after the last routing, extraction and a GDS
   stream that keeps every routed shape;
-- a clock tree and global route that repeat exactly (commit 5fad721, runs G5
-  and R3);
+- a clock tree and global route that repeated exactly in runs G5 and R3
+  (commit 5fad721); across fresh clones they do not (see Open);
 - the ECO stage's wires on the nets it changes, which it now estimates from
   their Steiner trees (commits 7a21669 and ec14599); the hold repair on the
   `status_ready` input no longer costs its setup paths (E15: -186.4 ps in
