@@ -617,10 +617,14 @@ if {$round >= $closing_round} {
 # SETUP REPAIR
 # The final round repairs setup by Vt and size alone, with 10 ps of margin, because a pin swap or a new buffer
 # has no wire until it is routed and no later round repairs what its routing loses. No round removes a buffer,
-# since merging the global routes of its two nets can stop the tool (GRT-0703).
+# since merging the global routes of its two nets can stop the tool (GRT-0703). From the closing round on no
+# net is rebuffered either, because rebuffering walks the net's global route, which an ECO session takes from
+# the guides of earlier stages, and a guide that reaches only one of a net's two pins stops the tool (RSZ-0074).
 set setup_margin 5
 set setup_options {-skip_buffer_removal}
-if {$round == $final_round} {
+if {$round == $closing_round} {
+  set setup_options {-skip_buffering -skip_buffer_removal}
+} elseif {$round == $final_round} {
   set setup_margin 10
   set setup_options {-skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal}
 }
