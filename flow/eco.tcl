@@ -143,11 +143,12 @@ if {$round == 1} {
   set port_buffer [[lindex $scan_loads 0] getInst]
   set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
   set delay_driver $scan_net
+  # The nets are named apart from the cells, since a Verilog netlist keeps nets and instances in one name space.
   foreach index {1 2} {
     set delay_cell [odb::dbInst_create $block $delay_master scan_en_hold_$index]
     $delay_cell setLocation {*}[$port_buffer getLocation]
     $delay_cell setPlacementStatus PLACED
-    set delay_net [odb::dbNet_create $block scan_en_hold_$index]
+    set delay_net [odb::dbNet_create $block scan_en_delayed_$index]
     [$delay_cell findITerm A] connect $delay_driver
     [$delay_cell findITerm Y] connect $delay_net
     set delay_driver $delay_net
