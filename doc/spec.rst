@@ -244,26 +244,21 @@ The clock tree is built in three steps by our own clock tree stage.
   register mean at FF. The port budgets count from that mean, so these
   registers must stay within 30 ps of it at every corner.
 
-The tree stage sees no routed clock wire, so the post-route ECO corrects the
-port registers once more. A leaf buffer whose port registers come more than
-25 ps after the register mean at SS is driven from a clock net within 20 um
-whose arrival puts them back near the mean. The new parent must have the same
-clock gate, or none, at the head of its chain of buffers, so every register
-keeps its gated clock. A parent more than 15 ps off that arrival is not taken,
-and the leaf then stays where it is. A port register whose clock path is
-mostly trunk buffers comes further ahead of the mean at FF than at SS, so the
-final round gives a port register more than 25 ps early at FF one more clock
-buffer of its own, when the buffer's 29 ps at SS leaves it within 25 ps there.
+The tree stage sees no routed clock wire, so each of the three post-route ECO
+rounds corrects the clock sinks once more on the extracted wires. A clock pin
+slower than 60 ps at SS, and a port register more than 25 ps ahead of the
+register mean at SS, get a clock buffer at the centre of their group. The
+25 ps leaves 5 ps of the 30 ps window for the routing that follows.
 
 The SRAM taps drift after routing as well, mostly towards more advance. The
-ECO's closing round moves a tap whose advance at FF is more than 15 ps off
-65 ps to the ungated tree buffer within 80 um whose arrival gives 65 ps. The
-move is made only when that buffer is within 10 ps of the aim and 10 ps
-nearer than the tap's present source. A tree buffer takes at most one moved
-tap in a round, because each added tap wire delays the other taps on the same
-buffer, so the taps farthest off the aim choose first. A moved tap's new input wire is not known when it is chosen, so the
-final round aims the taps once more by the same rule on the closing round's
-extracted wires.
+ECO does not move them. On run R18 the moves of flow/eco.tcl's closing round
+put 10 taps on trunk buffers, whose added wire moved the register clocks by
+about 20 ps each way and cost the transition judge 41 ps of setup, so the
+flow stops after round 3 and the advance stays as the tree and routing leave
+it. The Vt step may give a tap its RVT twin to slow it. The later rounds of
+the script (a closing round that moves late leaves and taps, and a final
+round that aims them again) remain in flow/eco.tcl and last ran at commit
+4dfb289.
 
 The targets of the tree are:
 

@@ -140,3 +140,138 @@ changed. With five rounds the ECO no longer fits beside the other stages in
 one session, and neither run reached the Vt step, the final stage or the
 sign-off command. The shift-mode timing of ``scan_en`` on routed wires is
 therefore not measured yet.
+
+Layout on the frozen outline (R18 and R19)
+------------------------------------------
+
+R18 and R19 are ``make gds views`` of commit 4476a3a in two fresh clones
+with empty build folders, started together. The global route stage was
+done when the session holding them stopped. The clones then took commit
+9274c84, whose stage inputs up to the routed database are those of 4476a3a
+(stamps by content, so make kept every earlier stage), and make went on from
+detailed routing. Both clones gave the same bytes at every stage:
+
+=================== ================ ================================
+Database            SHA-256 (first   Stage figures of R18
+                    16 digits)
+=================== ================ ================================
+``1_synth.v``       3fc122ad6074f14d 67,928 cells
+``5_place.odb``     4e52f23481637cb9 floorplan 56.35%
+``6_cts.odb``       d807b97e42482cda +2.4 ps setup, +4.9 ps hold FF
+``7_groute.odb``    dc04bb5eb18bed76 +8.5 ps, +10.0 ps, no overflow
+``8_route.odb``     49cfc7bccffb2da7 no router marker
+``9_eco_1.odb``     06a00bd839237996 see below
+``9_eco_2.odb``     6ccbfd8449925348 see below
+``9_eco_3.odb``     d323675c2a05870f see below
+=================== ================ ================================
+
+The global route stage took 77 minutes and detailed routing 61 (beside the
+other clone's). The routed and extracted database read -18.8 ps of setup at
+SS (TNS -42.6 ps) and +3.7 ps of hold at FF before the ECO. The worst path
+is the transition judge (``cmd_target[0]`` to ``drain.verdict[0]``), whose
+command word crosses the die through a chain of buffers before seven LVT
+gates of the verdict.
+
+ECO rounds of R18 (slack in ps after the round's routing and extraction):
+
+===== ========= ======== ============ ============= ===========================
+Round Setup SS  Hold FF  Changed nets Router marks  Time (s), of it det. route
+===== ========= ======== ============ ============= ===========================
+1     -12.3     +4.9     81           0             2,505, 1,245
+2     -5.4      +5.4     19           0             2,264, 1,110
+3     -6.5      +5.4     16           0             1,501, 744
+4     -47.3     -2.3     291          0             1,651, 804
+5     -54.1     +2.6     1,114        0             1,844, 948
+===== ========= ======== ============ ============= ===========================
+
+With the wires held off their nets across ``pin_access`` and the incremental
+global route (commit cc985bd), each round now routes only its changed nets
+and those whose access points moved (2 in round 1, none later), and every
+round ends without a router marker. Each round still runs the router's
+whole iteration schedule, and its two ``pin_access`` calls take 4 to 9
+minutes each, so a round takes 25 to 42 minutes, against 55 before.
+
+Round 4, the closing round, stopped twice on the same input in both clones:
+
+- In setup repair, rebuffering of the transition judge path failed::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver place14593/Y
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place14598/Y'
+      and net 'net14597' at grid (224295, 69825): found route to 1 pins, expected 2
+
+  Rebuffering walks a net's global route, which an ECO session takes from
+  the guides of earlier stages, and this guide reached one of its two
+  pins. Commit 553107b repairs setup in the closing round by sizing, Vt
+  and pin swaps alone (61 cells resized and 4 pins swapped on the
+  estimate, +5.5 ps).
+- Its incremental global route then ended in ``GRT-0116`` (global routing
+  finished with congestion). Commit 4dfb289 lets that route keep its
+  overflow and leaves it to the detailed router, whose marker count the
+  round reports. Rounds 1 to 3 had no overflow, so neither change alters
+  them.
+
+Rounds 4 and 5 of 4dfb289 were then run by hand with the Makefile's command
+in each clone, after ``make`` had renewed the ECO stage's stamp. Their
+routing had no marker, but setup fell to -47.3 and -54.1 ps. The closing
+round moved 10 SRAM clock taps onto trunk buffers (advances of 89.6 to
+149.0 ps at FF against the aim of 65 ps) and the final round 12 more. The
+added loads moved the register clocks as well. On the transition judge
+path the launch clock of ``cmd_target[0]`` came 17.5 ps later and the
+capture clock of ``drain.verdict[0]`` 19.8 ps earlier after round 4::
+
+  round 3   cmd_target[0]$_DFF_P_/CLK     540.6   drain.verdict[0]$_SDFF_PP0_/CLK  1430.7   slack  -6.5
+  round 4   cmd_target[0]$_DFF_P_/CLK     558.1   drain.verdict[0]$_SDFF_PP0_/CLK  1410.9   slack -47.3
+
+The final round then repaired setup by sizing and Vt alone and added 377
+hold buffers, and its routing lost the rest. Round 4's databases of the two
+clones differ in their bytes although their reports agree line for line;
+rounds 1 to 3 are identical. This was not looked into further, since the
+flow no longer runs round 4.
+
+Trial T18 ran the Vt step and the final stage on R18's round-3 database:
+
+=================== ========== ==========
+Figure (ps)         Round 3    Vt step
+=================== ========== ==========
+Setup at SS         -6.5       +5.5
+Hold at FF          +5.4       +5.4
+=================== ========== ==========
+
+Three gates of the verdict logic took their SLVT twins, and 19 clock
+buffers their RVT or SLVT twins for the clock windows, of which 17 sinks
+stay outside. Commit f686033 therefore ends the ECO after round 3 and runs
+the Vt step on its database. The SRAM advance is then left where the tree
+and routing put it, which the clock report counts as a miss (see below).
+On R18 itself the Vt step of 4dfb289 after round 5 reached -23.8 ps of
+setup and +1.5 ps of hold, so that path was left.
+
+Sign-off timing of T18
+----------------------
+
+``signoff run --only timing`` on T18's final database (E28) passed the
+slack group in both modes, with ``scan_en`` free in the shift mode, and the
+corners, and failed two groups::
+
+  FAIL  parasitics   0 of 3 items passed
+        fail SS: 2 of 83933 loaded nets have no or partial parasitics (unrouted or open?):
+        scan_en_hold_1, scan_en_hold_2
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst clkbuf_0_clk/A 0.3615 ns (at most 0.32)
+  PASS  slack        42 of 42 items passed
+  PASS  corners      11 of 11 items passed
+
+Both nets are routed in the database, and their extracted SPEF entries are
+whole. The ECO of commit 4e879c1 gave each the name of its delay cell, and
+since a Verilog netlist keeps nets and instances in one name space, the
+netlist read back for timing most likely does not hold them as nets (not
+checked on its own). Commit e006f9d
+names them ``scan_en_delayed_1`` and ``scan_en_delayed_2``; it acts from
+ECO round 1, so it needs the ECO again and was not run.
+
+The clock port's net reaches two buffers, ``delaybuf_44_clk`` near the west
+pin and the root buffer ``clkbuf_0_clk`` at x = 154 um, and its route to
+the root detours to the north edge, 47.7 fF in
+all on the port's driver. The Vt step reports the pin as one it cannot
+mend, since the driver is the port's. A buffer next to the pin, ahead of
+both branches, would drive that wire; it belongs in the tree stage and is
+not yet done.

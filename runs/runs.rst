@@ -95,6 +95,9 @@ XG    7c44a80   8a815da   global rt.  +7.3       0         +10.0      0        -
 XK    7c44a80   7c44a80   global rt.  -82.2      -3,722    -58.9      0        -     8,709
 R16   939ecaa   4e879c1   ECO round 1 -22.2      -27       +0.6       0        0     8,451
 R17   939ecaa   8a3ebb8   global rt.  +30.2      0         -4.8       0        -     8,451
+R18   939ecaa   4dfb289   ECO round 5 -54.1      -164      +2.6       0        0     8,451
+R19   939ecaa   4dfb289   ECO round 4 -47.3      -64       -2.3       0        0     8,451
+T18   939ecaa   f686033   Vt step     +5.5       0         +5.4       0        0     8,451
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -248,15 +251,19 @@ R17   939ecaa   8a3ebb8   global rt.  +30.2      0         -4.8       0        -
   floorplan derived the outline from this larger netlist, one row taller
   (299.025 x 119.610 um) than the frozen outline, so neither can be signed
   off; commit 4476a3a sets the frozen 426 rows.
-- R18 and R19: ``make gds views`` of 4476a3a in two fresh clones, started
-  together at 14:23, on the frozen outline (298.35 x 119.34 um, 56.35% at
-  the floorplan). Their placements are byte-identical (``5_place.odb``
-  4e52f23481637cb9); on R18's, the floorplan check of b5053a6 passes 18 of
-  18 items (the die as frozen among them), the bus plan check 46 of 46 rules
-  and ``signoff run --early`` its four groups. Their clock tree databases
-  are identical too (``6_cts.odb`` d807b97e42482cda; +2.4 ps of setup at SS
-  and +4.9 ps of hold at FF on the stage's estimate). Both were in the
-  global route stage, started at 15:15, when this table was last written.
+- R18 and R19 ("Record loss, lookup hashes and scan enable", section
+  Layout on the frozen outline): ``make gds views`` of 4476a3a in two fresh
+  clones, taken up again at 9274c84 from detailed routing, with rounds 4
+  and 5 of the ECO run by hand at 4dfb289 after two tool stops in round 4.
+  Byte-identical from synthesis to ECO round 3. Round 4's SRAM clock tap
+  moves cost the transition judge about 41 ps, and R19 was stopped in
+  round 5. Their figures are the round's own extraction.
+- T18 (same record): the Vt step and the final stage of f686033 on R18's
+  round-3 database, by hand in a third clone, with the gds and views of
+  ``make views``. Its slack is the Vt step's report. The area of R18,
+  R19 and T18 is measured as R16's. E28 is ``signoff run --only timing``
+  on T18: the slack group passed, parasitics and electrical failed (two
+  nets named after their cells, the clock port net's slew).
 - TG1 ("Estimate against extraction"): the global route stage's commands
   on R9's tree database in a work session, with two repair passes on the
   final routes, then detailed routing and extraction without fill and

@@ -28,13 +28,14 @@ The table gives the last signed-off build: commit 075d533, run R9, one
 sign-off command (E27, 28 groups passed, none failed) and every own check
 passing. The current commit is **not signed off**. Since 075d533 the placement
 mirrors cells in a fixed order, the later stages read the SPEF for each
-corner, the ECO rounds remove no buffer, the transition verdict moved in the
-RTL, the global route stage repairs on its final routes, the hand-off views
-were rewritten, the status queue loses rejection-class records from 10
-shared entries, the lookup hashes gained a product term, the shift mode
-times `scan_en` and the floorplan keeps the frozen outline whatever the
-netlist. No full run of these changes has reached sign-off yet (see Closed
-and open).
+corner, the ECO rounds remove no buffer and stop after round 3, the
+transition verdict moved in the RTL, the global route stage repairs on its
+final routes, the hand-off views were rewritten, the status queue loses
+rejection-class records from 10 shared entries, the lookup hashes gained a
+product term, the shift mode times `scan_en` and the floorplan keeps the
+frozen outline whatever the netlist. The layout of these changes (runs R18
+and R19, trial T18) reached the sign-off command, whose timing groups found
+two faults of the flow (see Closed and open).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -124,10 +125,17 @@ Closed:
   a clear, the cycle of entry into reset, a nop during a clear, a drain read
   before an error, the sets the lookup is sized for, the loss rule of the
   status queue and the committed hand-off views in the integration notes
-- repeatability through global routing on the current RTL: R16 and R17 (two
-  fresh clones) gave byte-identical databases from synthesis to global route,
-  and the local CI run of 733823b placed the same database (d1da96e5ae52b8ae)
-  and passed in 45 minutes beside the two flow runs
+- repeatability on the current RTL: R16 and R17 (two fresh clones) gave
+  byte-identical databases from synthesis to global route, and the local CI
+  run of 733823b placed the same database (d1da96e5ae52b8ae) and passed in
+  45 minutes beside the two flow runs; R18 and R19 (two fresh clones on the
+  frozen outline) gave byte-identical databases from synthesis to the third
+  ECO round (record "Record loss, lookup hashes and scan enable", section
+  Layout on the frozen outline)
+- ECO rounds that route only what changed: the routed wires are held off
+  their nets across `pin_access` and the incremental global route (commit
+  cc985bd), so a round of R18 takes 25 to 42 minutes instead of 55 and ends
+  without a router marker
 - timing before detailed routing: the global route stage repairs twice more
   on its final routes with the changed nets routed incrementally (commit
   8a815da) and ends at +7.3 ps of setup at SS and +10.0 ps of hold at FF on
@@ -136,42 +144,51 @@ Closed:
   "Estimate against extraction")
 
 Open:
-- No full run of the current flow has reached the end, so the current commit
-  is not signed off, and the shift-mode timing of `scan_en` on routed wires
-  is not measured. R16 and R17 floorplanned the larger netlist of the record
-  loss and hash changes one row taller than the frozen outline (299.025 x
-  119.610 um), because the floorplan stage still derived the outline from
-  the netlist; commit 4476a3a sets the frozen 426 rows and the floorplan
-  check now holds the die to 298.35 x 119.34 um (it passes on R18's
-  placement, as do the bus plan check and `signoff run --early`). R16's
-  routed database
-  before the ECO read -19.1 ps of setup and -2.7 ps of hold with no router
-  marker, and its first ECO round -22.2 ps and +0.6 ps. R18 and R19 (commit
-  4476a3a, two fresh clones, frozen outline) were started at 14:23 and are
-  not recorded here.
-- The flow no longer fits one session: the global route stage takes 100
-  minutes and each ECO round about 55, of which 44 are detailed routing,
-  because the router runs its whole iteration schedule over the die for the
-  59 nets that a round changes. Probes on R16's first round found the cause:
-  once `pin_access` has run, `global_route -end_incremental` deletes the
-  wire of every net, so the router starts from an empty block. Commit
-  cc985bd takes the wires off their nets across `pin_access` and the
-  incremental global route and puts the unchanged ones back. A round-1 trial
-  with the wires kept routed in four iterations (428, 10, 10 and 0 markers,
-  1,012 s at 6 threads against 2,617 s at 14) and left 83,195 of 83,201
-  unchanged wires byte-identical, but the committed script itself has not
-  run end to end yet. The ECO is still five rounds and a Vt step.
-- The clock windows rest on the ECO's later rounds and the Vt step: after
-  R16's first ECO round a port register stood 60.0 ps from the mean at SS
-  and the SRAM advance ran to 150.0 ps at FF (own clock report), so the
-  ECO cannot be cut to one or two rounds until the tree stage meets them.
+- The current commit is not signed off. R18 and R19 (commit 4476a3a on the
+  frozen outline, taken up again at 9274c84) gave a routed database at
+  -18.8 ps of setup at SS and +3.7 ps of hold at FF, and -6.5 ps and
+  +5.4 ps after three ECO rounds. The closing and final rounds (4 and 5)
+  first stopped on two tool errors (RSZ-0074 in rebuffering, GRT-0116 in the
+  incremental global route; commits 553107b and 4dfb289), and then moved 22
+  SRAM clock taps, which shifted the register clocks and left the transition
+  judge at -54.1 ps (-23.8 ps after the Vt step). Commit f686033 ends the
+  ECO after round 3. Trial T18 ran the Vt step and the final stage of
+  f686033 by hand on R18's round-3 database (+5.5 ps setup, +5.4 ps hold),
+  and `signoff run --only timing` on it (E28) passed the slack group in
+  both modes (42 of 42 items, the shift mode with `scan_en` free among
+  them) and failed two others:
+  - parasitics: the nets `scan_en_hold_1` and `scan_en_hold_2` had none,
+    most likely because the ECO named them after their delay cells, and a
+    Verilog netlist keeps nets and instances in one name space (renamed in
+    commit e006f9d, not yet run);
+  - slew: 361.5 ps at SS on `clkbuf_0_clk/A` against 320 ps. The clock
+    port's net runs from the west edge pin to the root buffer at the die's
+    centre and detours to the north edge, about 47.7 fF on the port's
+    driver. The tree stage needs a buffer near the pin; not yet done.
+  The full sign-off run of T18, the own checks and a clean `make signoff`
+  of the current commit have not run. T18 is not a clean run: its stages up
+  to ECO round 3 ran at 9274c84, whose scripts for them differ from the
+  current ones only in the overflow flag of 4dfb289, which acts only on
+  overflow, and round 3 had none.
+- The SRAM clock advance after routing is not corrected any more: on R18's
+  round-3 database it ran up to 149 ps at FF against the target of 45 to
+  90 ps, and the Vt step left 17 sinks outside its aims, so the own clock
+  report will fail until the tree stage places the taps for the routed
+  wires.
+- Round 4 of 4dfb289 gave databases of different bytes in R18 and R19 with
+  line-for-line equal reports; the flow no longer runs it, and the cause
+  was not looked into.
+- The flow takes about 7 hours from a clean folder by R18's stage times
+  (global route 77 minutes, detailed routing 61 beside another run, three
+  ECO rounds 105 minutes), longer than a session leaves for it after the
+  sign-off run.
 - Repeated code: flow/size_by_unit.tcl repeats the synthesis steps of
   flow/synth.tcl, and flow/picture.tcl the floorplan queries of
   flow/stations.tcl; a shared file would change the stamps of the stages that
   source it, so it waits for the next change there.
 - The committed views come from R9 and differ from what the current flow
   builds (signoff/pending); release 1.0 waits for two clean runs of one
-  commit.
+  commit that sign off.
 
 ## Tools
 
@@ -201,7 +218,7 @@ that runs repeat.
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn scan place cts groute route eco final gds` | flow stages, each saving a checkpoint in `build/flow` |
 | `make views` | the hand-off views in `build/flow/views` |
-| `make signoff` | the whole flow to GDS and the views, then the own checks beside the full `signoff run` (about 9 hours from a clean folder at R16's stage times, an estimate, since no run of the current flow has finished) |
+| `make signoff` | the whole flow to GDS and the views, then the own checks beside the full `signoff run` (about 7 hours from a clean folder at R18's stage times, an estimate, since no clean run of the current flow has finished) |
 | `make own-checks` | clock report, scan shift simulation, latency and four-state check on the final netlist, cell mix and outline, bus plan |
 | `make picture` | the layout picture in runs/ from the routed database |
 | `make model` | the Murphi models (outside CI) |
