@@ -262,9 +262,12 @@ corners, and failed two groups::
 
 Both nets are routed in the database, and their extracted SPEF entries are
 whole. The ECO of commit 4e879c1 gave each the name of its delay cell, and
-since a Verilog netlist keeps nets and instances in one name space, the
-netlist read back for timing most likely does not hold them as nets (not
-checked on its own). Commit e006f9d
+a Verilog netlist keeps nets and instances in one name space. The full
+sign-off run of T18 shows it, where Yosys stops on the final netlist::
+
+  final.v:337386: ERROR: Cannot add cell `\scan_en_hold_1' because a signal with
+  the same name was already created at final.v:82649.7-82649.21!
+ Commit e006f9d
 names them ``scan_en_delayed_1`` and ``scan_en_delayed_2``; it acts from
 ECO round 1, so it needs the ECO again and was not run.
 

@@ -158,9 +158,10 @@ Open:
   both modes (42 of 42 items, the shift mode with `scan_en` free among
   them) and failed two others:
   - parasitics: the nets `scan_en_hold_1` and `scan_en_hold_2` had none,
-    most likely because the ECO named them after their delay cells, and a
-    Verilog netlist keeps nets and instances in one name space (renamed in
-    commit e006f9d, not yet run);
+    because the ECO named them after their delay cells, and a Verilog
+    netlist keeps nets and instances in one name space (Yosys stops on the
+    final netlist, since a signal of the cell's name already exists;
+    renamed in commit e006f9d, not yet run);
   - slew: 361.5 ps at SS on `clkbuf_0_clk/A` against 320 ps. The clock
     port's net runs from the west edge pin to the root buffer at the die's
     centre and detours to the north edge, about 47.7 fF on the port's
