@@ -43,6 +43,24 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -apply_ndr none
 stage_done register_tree
 
+# CLOCK PORT BUFFER
+# The root buffer sits at the centre of the registers, about 150 um from the west edge pin, and on run R18 the
+# port's own driver gave 361 ps of slew at SS over that wire against 320 ps. A buffer next to the pin takes every
+# branch of the port net, and it delays the registers and the SRAM taps alike.
+set clock_port [$block findBTerm clk]
+set port_box [$clock_port getBBox]
+set port_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $port_loads \
+  -location [list [expr {[$port_box xMax] / double($dbu) + 2.0}] [expr {[$port_box yMin] / double($dbu)}]] \
+  -buffer_name clock_port_buffer -net_name clock_port_net
+set port_buffer [[[[sta::sta_to_db_pin [lindex $port_loads 0]] getNet] getFirstOutput] getInst]
+if {[[[$port_buffer findITerm A] getNet] getName] ne "clk"} {
+  error "cts: clock port buffer not inserted"
+}
+[[$port_buffer findITerm Y] getNet] setSigType CLOCK
+puts "clock port buffer [$port_buffer getName] drives [[[$port_buffer findITerm Y] getNet] getName]"
+stage_done port_buffer
+
 # SRAM CLOCK TAPS
 # Each SRAM clock pin gets a buffer of its own in the central channel next to its pin channel, driven from the
 # ungated part of the register tree at the level whose arrival gives the planned advance over the register mean
