@@ -230,7 +230,10 @@ The clock tree is built in three steps by our own clock tree stage.
 
 - The register tree is built by the tree builder with the 22 SRAM clock pins
   taken off the clock net, so it balances the 12,957 registers alone. Leaf
-  clusters hold at most 16 sinks within 30 um.
+  clusters hold at most 16 sinks within 30 um. A buffer next to the ``clk``
+  pin then drives every branch of the port net, because the builder puts its
+  root at the centre of the registers, about 150 um from the pin, and the
+  port's own driver cannot drive that wire within the slew limit.
 - Each SRAM clock pin gets a buffer of its own in the central channel beside
   its pin channel. The buffer is driven from the ungated part of the register
   tree, at the level whose arrival at FF gives 65 ps of advance over the

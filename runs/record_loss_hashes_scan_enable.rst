@@ -276,5 +276,21 @@ pin and the root buffer ``clkbuf_0_clk`` at x = 154 um, and its route to
 the root detours to the north edge, 47.7 fF in
 all on the port's driver. The Vt step reports the pin as one it cannot
 mend, since the driver is the port's. A buffer next to the pin, ahead of
-both branches, would drive that wire; it belongs in the tree stage and is
-not yet done.
+both branches, would drive that wire. Commit e20f916 inserts one in the
+tree stage, right after the tree builder, so that the SRAM taps and the
+port branches are chosen with it in place. Trial T19 ran the tree stage of
+e20f916 on R18's placement:
+
+============================== ============ ============
+Tree stage, placement estimate R18          T19
+============================== ============ ============
+Port net                       32.0 fF,     2.9 fF,
+                               109.1 ps     17.3 ps
+Net of the port buffer         -            31.8 fF,
+                                            21.8 ps
+Setup at SS                    +2.4 ps      +7.0 ps
+Hold at FF                     +4.9 ps      +4.9 ps
+============================== ============ ============
+
+The routed slew of the buffer's net is not known until a layout of e20f916
+is routed.

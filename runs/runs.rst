@@ -98,6 +98,7 @@ R17   939ecaa   8a3ebb8   global rt.  +30.2      0         -4.8       0        -
 R18   939ecaa   4dfb289   ECO round 5 -54.1      -164      +2.6       0        0     8,451
 R19   939ecaa   4dfb289   ECO round 4 -47.3      -64       -2.3       0        0     8,451
 T18   939ecaa   f686033   Vt step     +5.5       0         +5.4       0        0     8,451
+T19   939ecaa   e20f916   clock tree  +7.0       0         +4.9       -        -     8,451
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -264,6 +265,8 @@ T18   939ecaa   f686033   Vt step     +5.5       0         +5.4       0        0
   R19 and T18 is measured as R16's. E28 is ``signoff run --only timing``
   on T18: the slack group passed, parasitics and electrical failed (two
   nets named after their cells, the clock port net's slew).
+- T19 (same record): the tree stage of e20f916, with the clock port buffer,
+  on R18's placement in a work clone. Slack is the stage's own estimate.
 - TG1 ("Estimate against extraction"): the global route stage's commands
   on R9's tree database in a work session, with two repair passes on the
   final routes, then detailed routing and extraction without fill and

@@ -165,7 +165,10 @@ Open:
   - slew: 361.5 ps at SS on `clkbuf_0_clk/A` against 320 ps. The clock
     port's net runs from the west edge pin to the root buffer at the die's
     centre and detours to the north edge, about 47.7 fF on the port's
-    driver. The tree stage needs a buffer near the pin; not yet done.
+    driver. Commit e20f916 puts a buffer next to the pin in the tree
+    stage; on R18's placement (trial T19) the port net then carries 2.9 fF
+    at 17.3 ps of slew and the tree's estimate reads +7.0 ps of setup and
+    +4.9 ps of hold, but no layout of it has been routed.
   The full sign-off run of T18, the own checks and a clean `make signoff`
   of the current commit have not run. T18 is not a clean run: its stages up
   to ECO round 3 ran at 9274c84, whose scripts for them differ from the
