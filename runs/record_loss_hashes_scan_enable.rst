@@ -294,3 +294,48 @@ Hold at FF                     +4.9 ps      +4.9 ps
 
 The routed slew of the buffer's net is not known until a layout of e20f916
 is routed.
+
+Full sign-off run of T18
+------------------------
+
+The full ``signoff run`` on T18 (E29, 8 jobs beside the own checks) ended::
+
+  SIGNOFF FAIL tdi_lock (not signed off): 16 passed; failed: gatesim, size, equiv,
+  rtl, structure, crossings, power, ir, parasitics, clocks, electrical, record;
+  open: rebuilt; not applicable: lock, frozen, antenna, levels, faults
+  figures: ... wire_length_um=8.1573e+05 setup_slack_ns=0.005526 hold_slack_ns=0.005436
+  timed_endpoints=70165 exceptions=5 ...
+
+The groups that passed are design, placement, bench, coverage, mutants,
+grid, LVS, DRC, routing, macros, slack, corners, exceptions, constrained,
+SDC and goals. The lock group had no lock to compare against in the work
+clone. The failures have four causes:
+
+=============================== ==================================================
+Groups                          Cause
+=============================== ==================================================
+gatesim, size, equiv, rtl,      Yosys stops on the final netlist at the cell
+structure, crossings, power, ir ``scan_en_hold_1``, whose name a net also
+                                carries; parasitics fail for the same nets
+electrical                      the clock port net's slew (361.5 ps at SS)
+clocks                          ``credit_out[3]`` 62.2 ps after the mean of 1,431
+                                port registers at SS (at most 50), 5 over
+record                          timed endpoints 70,165 against 56,912 (the shift
+                                mode times ``scan_en`` now), exceptions 5 against
+                                6, wire length 815,730 um against 790,475, power
+                                and synthesized cells not measured
+=============================== ==================================================
+
+``credit_out[3]`` hangs below two ECO clock buffers that the rounds put
+in series for its slow clock pin. Removing such stacked buffers is the
+closing round's job, which f686033 left out with the tap moves. The record
+figures move with the changes of this record, and are renewed with
+``--record`` on the run that signs off.
+
+Own checks on T18: the model check (0 of 5,709 arcs differ at SS and FF),
+the abstract check and the cell mix (0.76% SLVT) pass. The clock report
+fails at SS (``credit_out[3]``, 62.2 ps) and at FF (38.5 ps, SRAM advance
+50.8 to 142.8 ps, mean insertion 329.2 ps above 300). The netlist latency
+and four-state checks fail to build for the same name clash (Verilator:
+"Instance has the same name as variable"), and the scan shift simulation
+did not run, because the work clone had no scan stage report.

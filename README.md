@@ -34,8 +34,8 @@ final routes, the hand-off views were rewritten, the status queue loses
 rejection-class records from 10 shared entries, the lookup hashes gained a
 product term, the shift mode times `scan_en` and the floorplan keeps the
 frozen outline whatever the netlist. The layout of these changes (runs R18
-and R19, trial T18) reached the sign-off command, whose timing groups found
-two faults of the flow (see Closed and open).
+and R19, trial T18) reached the sign-off command, which failed on four
+causes (see Closed and open).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -151,34 +151,41 @@ Open:
   first stopped on two tool errors (RSZ-0074 in rebuffering, GRT-0116 in the
   incremental global route; commits 553107b and 4dfb289), and then moved 22
   SRAM clock taps, which shifted the register clocks and left the transition
-  judge at -54.1 ps (-23.8 ps after the Vt step). Commit f686033 ends the
-  ECO after round 3. Trial T18 ran the Vt step and the final stage of
-  f686033 by hand on R18's round-3 database (+5.5 ps setup, +5.4 ps hold),
-  and `signoff run --only timing` on it (E28) passed the slack group in
-  both modes (42 of 42 items, the shift mode with `scan_en` free among
-  them) and failed two others:
-  - parasitics: the nets `scan_en_hold_1` and `scan_en_hold_2` had none,
-    because the ECO named them after their delay cells, and a Verilog
-    netlist keeps nets and instances in one name space (Yosys stops on the
-    final netlist, since a signal of the cell's name already exists;
-    renamed in commit e006f9d, not yet run);
-  - slew: 361.5 ps at SS on `clkbuf_0_clk/A` against 320 ps. The clock
-    port's net runs from the west edge pin to the root buffer at the die's
-    centre and detours to the north edge, about 47.7 fF on the port's
-    driver. Commit e20f916 puts a buffer next to the pin in the tree
-    stage; on R18's placement (trial T19) the port net then carries 2.9 fF
-    at 17.3 ps of slew and the tree's estimate reads +7.0 ps of setup and
-    +4.9 ps of hold, but no layout of it has been routed.
-  The full sign-off run of T18, the own checks and a clean `make signoff`
-  of the current commit have not run. T18 is not a clean run: its stages up
-  to ECO round 3 ran at 9274c84, whose scripts for them differ from the
-  current ones only in the overflow flag of 4dfb289, which acts only on
-  overflow, and round 3 had none.
-- The SRAM clock advance after routing is not corrected any more: on R18's
-  round-3 database it ran up to 149 ps at FF against the target of 45 to
-  90 ps, and the Vt step left 17 sinks outside its aims, so the own clock
-  report will fail until the tree stage places the taps for the routed
-  wires.
+  judge at -54.1 ps (-23.8 ps after the Vt step). Commit f686033 ended the
+  ECO after round 3, and trial T18 ran the Vt step and the final stage of
+  f686033 by hand on R18's round-3 database (+5.5 ps setup, +5.4 ps hold).
+  The full `signoff run` on T18 (E29) gave SIGNOFF FAIL with 16 groups
+  passed, among them slack in both modes (the shift mode with `scan_en`
+  free), DRC, LVS, routing, bench, coverage and mutants. The failures have
+  four causes:
+  - the nets `scan_en_hold_1` and `scan_en_hold_2` carry the names of the
+    ECO's delay cells, and a Verilog netlist keeps nets and instances in
+    one name space, so Yosys stops on the final netlist (gatesim, size,
+    equivalence, RTL match, structure, crossings, power and IR drop fail
+    to run) and the nets read back without parasitics; commit e006f9d
+    renames them, which needs the ECO again;
+  - slew: 361.5 ps at SS on `clkbuf_0_clk/A` against 320 ps, since the
+    clock port's net runs from the west edge pin to the root buffer at the
+    die's centre with a detour to the north edge; commit e20f916 puts a
+    buffer next to the pin in the tree stage (trial T19 on R18's placement:
+    2.9 fF and 17.3 ps on the port net, +7.0 ps setup and +4.9 ps hold on
+    the estimate), not yet routed;
+  - port skew: `credit_out[3]` 62.2 ps after the mean of the port registers
+    at SS (at most 50), below two ECO clock buffers in series, which only
+    the closing round takes out; the uncommitted change that runs the
+    closing round without tap moves is under trial;
+  - record: timed endpoints 70,165 against 56,912 (the shift mode now times
+    `scan_en`), exceptions 5 against 6 and wire length 815,730 um against
+    790,475, to be renewed with `--record` on the run that signs off.
+  T18 is not a clean run: its stages up to ECO round 3 ran at 9274c84, whose
+  scripts for them differ from f686033's only in the overflow flag of
+  4dfb289, which acts only on overflow, and round 3 had none. No clean
+  `make signoff` of the current commit has run.
+- The SRAM clock advance after routing is not corrected any more, and the
+  own clock report on T18 fails: SRAM advance 50.8 to 142.8 ps at FF
+  against 45 to 90, mean insertion 329.2 ps at FF against at most 300, and
+  `credit_out[3]` 62.2 ps from the register mean at SS. The tree stage has
+  to place the taps for the routed wires before this can close.
 - Round 4 of 4dfb289 gave databases of different bytes in R18 and R19 with
   line-for-line equal reports; the flow no longer runs it, and the cause
   was not looked into.
