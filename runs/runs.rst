@@ -264,7 +264,9 @@ T19   939ecaa   e20f916   clock tree  +7.0       0         +4.9       -        -
   ``make views``. Its slack is the Vt step's report. The area of R18,
   R19 and T18 is measured as R16's. E28 is ``signoff run --only timing``
   on T18: the slack group passed, parasitics and electrical failed (two
-  nets named after their cells, the clock port net's slew).
+  nets named after their cells, the clock port net's slew). E29 is the full
+  ``signoff run`` on T18: SIGNOFF FAIL with 16 groups passed (record "Record
+  loss, lookup hashes and scan enable", section Full sign-off run of T18).
 - T19 (same record): the tree stage of e20f916, with the clock port buffer,
   on R18's placement in a work clone. Slack is the stage's own estimate.
 - TG1 ("Estimate against extraction"): the global route stage's commands
