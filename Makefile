@@ -37,7 +37,7 @@ CTS_INPUTS := flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) $(FLOW)/5_place.odb
 GROUTE_INPUTS := flow/setup.tcl flow/groute.tcl $(CONSTRAINTS) $(FLOW)/6_cts.odb
 ROUTE_INPUTS := flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(FLOW)/7_groute.odb
 ECO_INPUTS := flow/setup.tcl flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(FLOW)/8_route.odb
-ECO_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_3.odb
+ECO_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_4.odb
 FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco.odb
 GDS_INPUTS := flow/gds.sh $(FLOW)/final.odb
 
@@ -119,11 +119,11 @@ $(FLOW)/8_route.odb: $(STAMPS)/route.sha
 	  -log $(LOGS)/8_route.log flow/route.tcl > /dev/null || { tail -n 30 $(LOGS)/8_route.log; exit 1; }
 
 # The ECO stage repairs the routed database with extracted parasitics and routes the changed nets again.
-# Three rounds run. The closing and final rounds of flow/eco.tcl (4 and 5) move SRAM clock taps onto trunk
-# buffers, which cost the transition judge 48 ps of setup on R18, so they are left out; they ran last at 4dfb289.
-$(FLOW)/9_eco_3.odb: $(STAMPS)/eco.sha
+# Four rounds run, the last of them the closing round of flow/eco.tcl. Its final round, which moves SRAM clock
+# taps, is left out, since tap moves cost the transition judge 48 ps of setup on R18; it ran last at 4dfb289.
+$(FLOW)/9_eco_4.odb: $(STAMPS)/eco.sha
 	$(call run_openroad,9_extract,flow/extract.tcl)
-	@for round in 1 2 3; do \
+	@for round in 1 2 3 4; do \
 	  echo "openroad flow/eco.tcl, round $$round, $(ROUTE_THREADS) threads"; \
 	  ECO_ROUND=$$round NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	    -log $(LOGS)/9_eco_$$round.log flow/eco.tcl > /dev/null || { tail -n 30 $(LOGS)/9_eco_$$round.log; exit 1; }; \
@@ -183,7 +183,7 @@ clock-report: $(FLOW)/final.odb
 
 # Stage outputs by content, to compare two builds of one commit stage by stage.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 6_cts.odb 7_groute.odb 8_route.odb \
-  8_route.spef 9_eco_1.odb 9_eco_2.odb 9_eco_3.odb 9_eco.odb final.odb final.def final.v \
+  8_route.spef 9_eco_1.odb 9_eco_2.odb 9_eco_3.odb 9_eco_4.odb 9_eco.odb final.odb final.def final.v \
   final.spef final.gds
 
 # A SPEF's header carries the time it was written, so that line is left out of its hash.

@@ -377,7 +377,9 @@ if {$round < $closing_round} {
 
 }
 
-if {$round >= $closing_round} {
+# The closing round leaves the taps alone, because on run R18 its tap moves loaded trunk buffers, moved the
+# register clocks about 20 ps each way and cost the transition judge 41 ps of setup.
+if {$round == $final_round} {
   # SRAM CLOCK TAPS
   # Routing and the ECO clock buffers move the SRAM advance off the 65 ps at FF that the tree stage aimed at. A tap
   # more than 15 ps off is driven instead from an ungated tree buffer within 80 um whose arrival gives the aim, in

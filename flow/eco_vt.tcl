@@ -4,9 +4,9 @@ source [file join [file dirname [info script]] rvt_buffers.tcl]
 # VT STEP
 # What the last round's routing leaves is repaired here by Vt twins alone. A twin has the same size and pins, so
 # no cell or wire moves and the extracted parasitics read here stay exact.
-read_checkpoint $build_dir/9_eco_3.odb
+read_checkpoint $build_dir/9_eco_4.odb
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
-read_parasitics $build_dir/9_eco_3.spef
+read_parasitics $build_dir/9_eco_4.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -373,7 +373,7 @@ set window_outside_after [llength [state_outside [window_state]]]
 set summary_after [timing_summary]
 
 write_db $build_dir/9_eco.odb
-file copy -force $build_dir/9_eco_3.spef $build_dir/9_eco.spef
+file copy -force $build_dir/9_eco_4.spef $build_dir/9_eco.spef
 
 # REPORT
 proc report_entries {report heading entries line_format} {
