@@ -247,21 +247,26 @@ The clock tree is built in three steps by our own clock tree stage.
   register mean at FF. The port budgets count from that mean, so these
   registers must stay within 30 ps of it at every corner.
 
-The tree stage sees no routed clock wire, so each of the three post-route ECO
-rounds corrects the clock sinks once more on the extracted wires. A clock pin
-slower than 60 ps at SS, and a port register more than 25 ps ahead of the
+The tree stage sees no routed clock wire, so the post-route ECO corrects the
+clock sinks on the extracted wires. In each of its first three rounds a clock
+pin slower than 60 ps at SS, and a port register more than 25 ps ahead of the
 register mean at SS, get a clock buffer at the centre of their group. The
-25 ps leaves 5 ps of the 30 ps window for the routing that follows.
+25 ps leaves 5 ps of the 30 ps window for the routing that follows. Buffers
+of successive rounds can stack in series, so the fourth round, the closing
+round, takes back a port register more than 25 ps late: an ECO clock buffer
+whose only load is another one is taken out and the rest are sized up, and a
+late leaf buffer with no ECO buffer above it is driven instead from a clock
+net within 20 um whose arrival puts its registers back near the mean. The
+new parent must have the same clock gate, or none, at the head of its chain
+of buffers, and a parent more than 15 ps off that arrival is not taken.
 
 The SRAM taps drift after routing as well, mostly towards more advance. The
-ECO does not move them. On run R18 the moves of flow/eco.tcl's closing round
-put 10 taps on trunk buffers, whose added wire moved the register clocks by
-about 20 ps each way and cost the transition judge 41 ps of setup, so the
-flow stops after round 3 and the advance stays as the tree and routing leave
-it. The Vt step may give a tap its RVT twin to slow it. The later rounds of
-the script (a closing round that moves late leaves and taps, and a final
-round that aims them again) remain in flow/eco.tcl and last ran at commit
-4dfb289.
+ECO does not move them. On run R18 the tap moves of the closing round put 10
+taps on trunk buffers, whose added wire moved the register clocks by about
+20 ps each way and cost the transition judge 41 ps of setup, so the advance
+stays as the tree and routing leave it. The Vt step may give a tap its RVT
+twin to slow it. The script's final round, which aims the taps again, is not
+run and last ran at commit 4dfb289.
 
 The targets of the tree are:
 

@@ -339,3 +339,33 @@ fails at SS (``credit_out[3]``, 62.2 ps) and at FF (38.5 ps, SRAM advance
 and four-state checks fail to build for the same name clash (Verilator:
 "Instance has the same name as variable"), and the scan shift simulation
 did not run, because the work clone had no scan stage report.
+
+Closing round without tap moves (T20)
+-------------------------------------
+
+Commit 76aa923 runs the closing round again, but without its SRAM tap moves,
+so that stacked ECO clock buffers such as those above ``credit_out[3]`` are
+taken out. Trial T20 ran round 4 of that commit on R18's round-3 database,
+then the Vt step and the final stage:
+
+=================== ============ ============ ============
+Figure (ps)         Round 3      Round 4      Vt step
+=================== ============ ============ ============
+Setup at SS         -6.5         -15.4        +6.5
+Hold at FF          +5.4         +5.4         +5.4
+=================== ============ ============ ============
+
+Round 4 found 12 late port registers, took one stacked clock buffer out and
+sized up two, changed 29 nets and routed them without a marker. Its setup
+repair read -6.5 ps on the estimate and +9.3 ps after 7 resizes and 2 pin
+swaps, and the routing lost 24.7 ps of that on the transition judge. The
+Vt step then gave three cells their SLVT twins (two gates of the verdict
+logic and the BUFx24 that drives the command word's fanout).
+``signoff run --only timing,clocks`` on T20 passed slack (42 of 42 items)
+and corners; parasitics and electrical failed as in E28, since T20 keeps
+R18's first three rounds and tree. The own clock report on T20 puts every
+port register within 18.0 ps of the register mean at SS and 17.7 ps at FF
+(``credit_out[3]`` was 62.2 ps on T18), and fails on the SRAM advance
+(50.8 to 142.8 ps at FF, as on T18) and the mean insertion delay (499.6 ps
+at SS against 480, 329.3 ps at FF against 300). The sign-off command's
+clocks group on T20 had not finished when this record was written.

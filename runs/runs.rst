@@ -99,6 +99,7 @@ R18   939ecaa   4dfb289   ECO round 5 -54.1      -164      +2.6       0        0
 R19   939ecaa   4dfb289   ECO round 4 -47.3      -64       -2.3       0        0     8,451
 T18   939ecaa   f686033   Vt step     +5.5       0         +5.4       0        0     8,451
 T19   939ecaa   e20f916   clock tree  +7.0       0         +4.9       -        -     8,451
+T20   939ecaa   76aa923   Vt step     +6.5       0         +5.4       0        0     8,451
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -269,6 +270,9 @@ T19   939ecaa   e20f916   clock tree  +7.0       0         +4.9       -        -
   loss, lookup hashes and scan enable", section Full sign-off run of T18).
 - T19 (same record): the tree stage of e20f916, with the clock port buffer,
   on R18's placement in a work clone. Slack is the stage's own estimate.
+- T20 (same record): ECO round 4 of 76aa923 (the closing round without tap
+  moves) on R18's round-3 database, then the Vt step and the final stage, in
+  a work clone. Slack is the Vt step's report.
 - TG1 ("Estimate against extraction"): the global route stage's commands
   on R9's tree database in a work session, with two repair passes on the
   final routes, then detailed routing and extraction without fill and

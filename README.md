@@ -28,7 +28,7 @@ The table gives the last signed-off build: commit 075d533, run R9, one
 sign-off command (E27, 28 groups passed, none failed) and every own check
 passing. The current commit is **not signed off**. Since 075d533 the placement
 mirrors cells in a fixed order, the later stages read the SPEF for each
-corner, the ECO rounds remove no buffer and stop after round 3, the
+corner, the ECO rounds remove no buffer and move no SRAM tap, the
 transition verdict moved in the RTL, the global route stage repairs on its
 final routes, the hand-off views were rewritten, the status queue loses
 rejection-class records from 10 shared entries, the lookup hashes gained a
@@ -152,7 +152,8 @@ Open:
   incremental global route; commits 553107b and 4dfb289), and then moved 22
   SRAM clock taps, which shifted the register clocks and left the transition
   judge at -54.1 ps (-23.8 ps after the Vt step). Commit f686033 ended the
-  ECO after round 3, and trial T18 ran the Vt step and the final stage of
+  ECO after round 3 (commit 76aa923 then brought the closing round back
+  without tap moves), and trial T18 ran the Vt step and the final stage of
   f686033 by hand on R18's round-3 database (+5.5 ps setup, +5.4 ps hold).
   The full `signoff run` on T18 (E29) gave SIGNOFF FAIL with 16 groups
   passed, among them slack in both modes (the shift mode with `scan_en`
@@ -172,27 +173,35 @@ Open:
     the estimate), not yet routed;
   - port skew: `credit_out[3]` 62.2 ps after the mean of the port registers
     at SS (at most 50), below two ECO clock buffers in series, which only
-    the closing round takes out; the uncommitted change that runs the
-    closing round without tap moves is under trial;
+    the closing round takes out. Commit 76aa923 runs the closing round
+    again without its tap moves; trial T20 (its round 4 on R18's round-3
+    database, then the Vt step) gave +6.5 ps of setup and +5.4 ps of hold,
+    and `signoff run --only timing` passed slack in both modes; the own
+    clock report puts every port register within 18.0 ps of the mean at
+    SS (the sign-off command's clocks group on T20 had not finished);
   - record: timed endpoints 70,165 against 56,912 (the shift mode now times
     `scan_en`), exceptions 5 against 6 and wire length 815,730 um against
     790,475, to be renewed with `--record` on the run that signs off.
+  Own checks on T18: the model check, abstract check and cell mix pass, the
+  clock report fails, the netlist latency and four-state checks fail to
+  build on the name clash, and the scan shift simulation did not run in
+  the work clone, which had no scan stage report.
   T18 is not a clean run: its stages up to ECO round 3 ran at 9274c84, whose
   scripts for them differ from f686033's only in the overflow flag of
   4dfb289, which acts only on overflow, and round 3 had none. No clean
   `make signoff` of the current commit has run.
 - The SRAM clock advance after routing is not corrected any more, and the
-  own clock report on T18 fails: SRAM advance 50.8 to 142.8 ps at FF
-  against 45 to 90, mean insertion 329.2 ps at FF against at most 300, and
-  `credit_out[3]` 62.2 ps from the register mean at SS. The tree stage has
-  to place the taps for the routed wires before this can close.
+  own clock report on T20 fails: SRAM advance 50.8 to 142.8 ps at FF
+  against 45 to 90, and mean insertion 499.6 ps at SS and 329.3 ps at FF
+  against at most 480 and 300. The tree stage has to place the taps for
+  the routed wires before this can close.
 - Round 4 of 4dfb289 gave databases of different bytes in R18 and R19 with
   line-for-line equal reports; the flow no longer runs it, and the cause
   was not looked into.
 - The flow takes about 7 hours from a clean folder by R18's stage times
-  (global route 77 minutes, detailed routing 61 beside another run, three
-  ECO rounds 105 minutes), longer than a session leaves for it after the
-  sign-off run.
+  (global route 77 minutes, detailed routing 61 beside another run, four
+  ECO rounds about 130 minutes), longer than a session leaves for it after
+  the sign-off run.
 - Repeated code: flow/size_by_unit.tcl repeats the synthesis steps of
   flow/synth.tcl, and flow/picture.tcl the floorplan queries of
   flow/stations.tcl; a shared file would change the stamps of the stages that
