@@ -368,4 +368,6 @@ port register within 18.0 ps of the register mean at SS and 17.7 ps at FF
 (``credit_out[3]`` was 62.2 ps on T18), and fails on the SRAM advance
 (50.8 to 142.8 ps at FF, as on T18) and the mean insertion delay (499.6 ps
 at SS against 480, 329.3 ps at FF against 300). The sign-off command's
-clocks group on T20 had not finished when this record was written.
+clocks group passes on T20 (10 of 10 items, port skew among them), and so do
+the constrained and SDC groups; the run ends SIGNOFF PARTIAL with
+parasitics and electrical open.

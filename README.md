@@ -176,9 +176,9 @@ Open:
     the closing round takes out. Commit 76aa923 runs the closing round
     again without its tap moves; trial T20 (its round 4 on R18's round-3
     database, then the Vt step) gave +6.5 ps of setup and +5.4 ps of hold,
-    and `signoff run --only timing` passed slack in both modes; the own
+    and `signoff run --only timing,clocks` passed slack in both modes; the own
     clock report puts every port register within 18.0 ps of the mean at
-    SS (the sign-off command's clocks group on T20 had not finished);
+    SS, and the sign-off command's clocks group passes (10 of 10 items);
   - record: timed endpoints 70,165 against 56,912 (the shift mode now times
     `scan_en`), exceptions 5 against 6 and wire length 815,730 um against
     790,475, to be renewed with `--record` on the run that signs off.
