@@ -11,7 +11,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
 # Detailed routing takes half of the flow's time and gets more threads of its own, pinned like NUM_THREADS.
 ROUTE_THREADS ?= 14
-SIGNOFF := signoff run $(CONFIG) -j $(NUM_THREADS)
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 
 # The tool's own log keeps the whole output, and only its tail is shown on a failure.
 run_openroad = @mkdir -p $(LOGS); echo "openroad $(2)"; \
@@ -305,9 +306,10 @@ own-checks: final
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-# The sign-off command and the own checks run side by side, and either failing fails the target.
+# The sign-off command and the own checks run side by side, and either failing fails the target. After a change
+# that moves the recorded figures, SIGNOFF_FLAGS=--record renews runs/signoff.csv in the same run.
 signoff: gds views
 	@$(MAKE) --no-print-directory own-checks & own_checks=$$!; \
-	status=0; $(SIGNOFF) --out build/signoff || status=1; \
+	status=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	wait $$own_checks || status=1; \
 	exit $$status
