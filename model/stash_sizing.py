@@ -3,6 +3,7 @@ import argparse
 import random
 import statistics
 import sys
+from multiprocessing import Pool
 
 try:
     from model.hashes import STASH_DEPTH
@@ -12,6 +13,7 @@ except ImportError:
     from placement import StashOverflow, place, stash_used
 
 PAIRS = 1024
+SPLITS = PAIRS.bit_length()
 
 
 def random_keys(seed, pairs=PAIRS):
@@ -22,22 +24,20 @@ def random_keys(seed, pairs=PAIRS):
     return keys
 
 
-def range_keys(seed, pairs=PAIRS):
+def range_keys(seed, pairs=PAIRS, requester_bits=None):
     """A block of consecutive requester IDs on a block of consecutive stream IDs.
 
-    The split of the pairs between requesters and streams, the bases and their
-    alignment to the block sizes are drawn from the seed.
+    The bases are drawn from the seed, and even seeds align them to the block
+    sizes. The split of the pairs is drawn too unless requester_bits names it.
     """
     generator = random.Random(seed)
-    requester_bits = generator.randint(0, pairs.bit_length() - 1)
+    if requester_bits is None:
+        requester_bits = generator.randint(0, pairs.bit_length() - 1)
     requesters = 1 << requester_bits
     streams = pairs // requesters
     requester_base = generator.randrange(0, (1 << 16) - requesters + 1)
-    if generator.random() < 0.5:
-        stream_base = generator.randrange(0, (1 << 20) - streams + 1)
-    else:
-        stream_base = generator.randrange(0, 64)
-    if generator.random() < 0.6:
+    stream_base = generator.randrange(0, (1 << 20) - streams + 1)
+    if seed % 2 == 0:
         requester_base &= ~(requesters - 1)
         stream_base &= ~(streams - 1)
     return {(requester, stream)
@@ -45,41 +45,61 @@ def range_keys(seed, pairs=PAIRS):
             for stream in range(stream_base, stream_base + streams)}
 
 
-SHAPES = {"random": random_keys, "ranges": range_keys}
+def stash_needed(keys):
+    try:
+        return stash_used(place(keys))
+    except StashOverflow:
+        return None
+
+
+def random_set(seed):
+    return stash_needed(random_keys(seed))
+
+
+def range_set(job):
+    seed, requester_bits = job
+    return stash_needed(range_keys(seed, requester_bits=requester_bits))
 
 
 def run(sets=100, pairs=PAIRS, shape="random"):
     """Return the stash entries used by each set, None for a set that overflowed."""
-    used = []
-    for seed in range(sets):
-        try:
-            used.append(stash_used(place(SHAPES[shape](seed, pairs))))
-        except StashOverflow:
-            used.append(None)
-    return used
+    if shape == "random":
+        return [stash_needed(random_keys(seed, pairs)) for seed in range(sets)]
+    return [stash_needed(range_keys(seed, pairs)) for seed in range(sets)]
+
+
+def summary(name, used):
+    overflows = used.count(None)
+    placed = [count for count in used if count is not None]
+    line = f"{name:<24} {len(used):>6}"
+    if placed:
+        line += f" {max(placed):>6} {statistics.mean(placed):>6.1f} {sum(count >= 40 for count in placed):>6}"
+    return line + f" {overflows:>9}", overflows
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--sets", type=int, default=300)
-    parser.add_argument("--pairs", type=int, default=PAIRS)
+    parser.add_argument("--sets", type=int, default=2000, help="random sets, and ranges for each split")
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
 
+    print(f"sets of {PAIRS} pairs, stash of {STASH_DEPTH} entries")
+    print(f"{'shape':<24} {'sets':>6} {'worst':>6} {'mean':>6} {'40 up':>6} {'overflows':>9}")
     failed = False
-    for shape in SHAPES:
-        used = run(arguments.sets, arguments.pairs, shape)
-        overflows = used.count(None)
-        placed = [count for count in used if count is not None]
-
-        print(f"{shape} sets {len(used)}, pairs per set {arguments.pairs}, stash {STASH_DEPTH}")
-        if placed:
-            print(f"  stash entries used: worst {max(placed)}, "
-                  f"mean {statistics.mean(placed):.1f}, best {min(placed)}")
-        if overflows:
-            print(f"  FAIL: {overflows} sets need more than {STASH_DEPTH} stash entries")
-            failed = True
+    with Pool(arguments.jobs) as pool:
+        line, overflows = summary("random", pool.map(random_set, range(arguments.sets), chunksize=20))
+        print(line, flush=True)
+        failed |= overflows > 0
+        for requester_bits in range(SPLITS):
+            requesters = 1 << requester_bits
+            jobs = [(seed, requester_bits) for seed in range(arguments.sets)]
+            name = f"{requesters} x {PAIRS // requesters} ranges"
+            line, overflows = summary(name, pool.map(range_set, jobs, chunksize=20))
+            print(line, flush=True)
+            failed |= overflows > 0
 
     if failed:
+        print("FAIL: a set needs more stash entries than there are")
         return 1
     print("PASS: every set placed")
     return 0

@@ -47,11 +47,13 @@ module tdi_ingress
   for (genvar way = 0; way < WAYS; way++) begin : gen_way
     for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : gen_bit
       logic linear;
-      logic product;
+      logic first_product;
+      logic second_product;
 
       assign linear = ^(key & hash_mask(HASH_M, way, bit_index));
-      assign product = ^(key & hash_mask(HASH_P, way, bit_index)) & ^(key & hash_mask(HASH_Q, way, bit_index));
-      assign way_hash[way][bit_index] = linear ^ product;
+      assign first_product = ^(key & hash_mask(HASH_P, way, bit_index)) & ^(key & hash_mask(HASH_Q, way, bit_index));
+      assign second_product = ^(key & hash_mask(HASH_R, way, bit_index)) & ^(key & hash_mask(HASH_S, way, bit_index));
+      assign way_hash[way][bit_index] = linear ^ first_product ^ second_product;
     end
   end
 

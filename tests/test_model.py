@@ -672,6 +672,10 @@ CONSECUTIVE_SETS = {
         (requester, stream) for requester in range(0x40) for stream in range(16)],
     "requesters 0x0800 to 0x087f, streams 0x100 to 0x107": [
         (requester, stream) for requester in range(0x800, 0x880) for stream in range(0x100, 0x108)],
+    "requesters 0x4967 and 0x4968, streams 0xb5f03 to 0xb6102": [
+        (requester, stream) for requester in (0x4967, 0x4968) for stream in range(0xB5F03, 0xB6103)],
+    "requesters 0xe0e6 to 0xe0e9, streams 0x9df79 to 0x9e078": [
+        (requester, stream) for requester in range(0xE0E6, 0xE0EA) for stream in range(0x9DF79, 0x9E079)],
 }
 
 
