@@ -104,18 +104,35 @@ at every corner, and every figure that rests on them is an estimate.
 Lookup and stash
 ~~~~~~~~~~~~~~~~
 
-Four single-entry ways of 256 cannot hold every set of 1,024 pairs. Each way
-hashes the key with a linear term and a product of two parities (interface
-note, Hash functions), because a linear hash maps a range of consecutive IDs
-onto a few indices that the four ways share. With linear hashes, requesters
-0x0000 to 0x03FF on one stream left 256 pairs for the stash. The reference model's
-stash sizing run takes 300 random sets and 300 ranges of consecutive requester
-IDs on consecutive stream IDs, and a maximum matching left at most 32 pairs
-(mean 21.6) and 35 pairs (mean 17.0) for a stash. A 48-entry register
-stash is compared at stage 1 and merged at stage 2. Software places pairs with
-cuckoo moves and the stash. Hits that give the same context count as one, so
-a pair can be moved by writing its new copy before it removes the old one.
-Hits that disagree are rejected.
+Four single-entry ways of 256 cannot hold every set of 1,024 pairs, so a
+48-entry register stash holds the pairs left over. It is compared at stage 1
+and merged at stage 2. Software places pairs with cuckoo moves and the stash.
+Hits that give the same context count as one, so a pair can be moved by
+writing its new copy before it removes the old one. Hits that disagree are
+rejected.
+
+Each index bit of a way is a linear term and two products of parities of the
+key (interface note, Hash functions). A linear hash maps a range of
+consecutive IDs onto a few indices that the four ways share. A single product
+term spreads such ranges, but left the ways' indices less even over them than
+for random keys, so some ranges needed more than 48 stash entries. With the
+single-product masks of commit da34d18 the reference model leaves 57 pairs of
+requester IDs 0x4967 and 0x4968 on stream IDs 0xB5F03 to 0xB6102 for the
+stash, and the present masks place that set with 14. The second product term
+brings the ranges into line with random sets. The stash sizing
+run of commit 8de5b2e, with 2,000 sets a shape, placed random sets and ranges
+of consecutive requester IDs on consecutive stream IDs for each of the 11
+splits of the 1,024 pairs, half of them aligned:
+
+============================== ========= ============
+Stash entries used             Worst     Mean
+============================== ========= ============
+random sets                    36        21.3
+ranges, over the 11 splits     38        19.5 to 20.7
+============================== ========= ============
+
+No set needs 40 entries or more, so the 48 entries leave a margin of 10 over
+the worst set.
 
 Lock state and drain
 --------------------
