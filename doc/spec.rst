@@ -243,47 +243,41 @@ Payload ranks are gated by their valid bit and other wide registers by their
 enables, through one clock gate wrapper on the kit's ICG cell with its test
 enable on ``scan_en``.
 
-The clock tree is built in three steps by our own clock tree stage.
+Clock tree
+~~~~~~~~~~
 
-- The register tree is built by the tree builder with the 22 SRAM clock pins
-  taken off the clock net, so it balances the 12,957 registers alone. Leaf
-  clusters hold at most 16 sinks within 30 um. A buffer next to the ``clk``
-  pin then drives every branch of the port net, because the builder puts its
-  root at the centre of the registers, about 150 um from the pin, and the
-  port's own driver cannot drive that wire within the slew limit.
-- Each SRAM clock pin gets a buffer of its own in the central channel beside
-  its pin channel. The buffer is driven from the ungated part of the register
-  tree, at the level whose arrival at FF gives 65 ps of advance over the
-  register mean. The 1,579 SRAM signal inputs need 65 ps of hold at FF (50 ps,
+Our own clock tree stage builds the tree in four steps.
+
+- The 22 SRAM clock pins are taken off the clock net, and the tree builder
+  balances the registers alone (about 13,000). Leaf clusters hold at most 16
+  sinks within 30 um, because larger clusters give the wide payload ranks
+  long leaf nets, whose slow leaf buffers break hold on the scan paths beside
+  them.
+- A clock port buffer (``BUFx16f``) is placed next to the ``clk`` pin and
+  drives every branch of the port net. The builder puts its root at the
+  centre of the registers, about 150 um from the pin, and the port's own
+  driver cannot drive that wire within the 320 ps slew limit. The buffer
+  delays the registers and the SRAM taps alike.
+- Each SRAM clock pin gets a tap buffer of its own in the central channel,
+  below or above its clock pin and 8 um from the middle of the core. The tap
+  is driven from a buffer of the ungated part of the register tree within
+  80 um, chosen so that the SRAM clock arrives 65 ps ahead of the register
+  mean at FF. The 1,579 SRAM signal inputs need 65 ps of hold at FF (50 ps,
   the 10% derate and 10 ps of uncertainty), and the advance takes most of it
   off the hold buffers. The taps are chosen on FF arrivals because the SRAM
   nets are mostly wire, whose delay scales less between the corners than the
-  buffers' delay.
-- Every leaf buffer or clock gate that feeds registers on port paths is
-  driven from the tree net that brings its registers within 12 ps of the
-  register mean at FF. The port budgets count from that mean, so these
-  registers must stay within 30 ps of it at every corner.
+  buffers' delay. They are chosen twice, first with an assumed 25 ps for the
+  tap and its wire, then with each tap's delay as measured.
+- The port budgets count from the register mean, so the registers on port
+  paths must stay within 30 ps of it at every corner. Every leaf buffer or
+  clock gate that feeds such registers from the ungated tree, and whose
+  registers are more than 12 ps off the mean at FF, is driven instead from
+  the tree net within 60 um whose arrival cancels that offset. The offsets
+  are measured again for a second pass.
 
-The tree stage sees no routed clock wire, so the post-route ECO corrects the
-clock sinks on the extracted wires. In each of its first three rounds a clock
-pin slower than 60 ps at SS, and a port register more than 25 ps ahead of the
-register mean at SS, get a clock buffer at the centre of their group. The
-25 ps leaves 5 ps of the 30 ps window for the routing that follows. Buffers
-of successive rounds can stack in series, so the fourth round, the closing
-round, takes back a port register more than 25 ps late: an ECO clock buffer
-whose only load is another one is taken out and the rest are sized up, and a
-late leaf buffer with no ECO buffer above it is driven instead from a clock
-net within 20 um whose arrival puts its registers back near the mean. The
-new parent must have the same clock gate, or none, at the head of its chain
-of buffers, and a parent more than 15 ps off that arrival is not taken.
-
-The SRAM taps drift after routing as well, mostly towards more advance. The
-ECO does not move them. On run R18 the tap moves of the closing round put 10
-taps on trunk buffers, whose added wire moved the register clocks by about
-20 ps each way and cost the transition judge 41 ps of setup, so the advance
-stays as the tree and routing leave it. The Vt step may give a tap its RVT
-twin to slow it. The script's final round, which aims the taps again, is not
-run and last ran at commit 4dfb289.
+The stage then legalizes the new buffers, repairs setup with 20 ps of margin
+and hold with 10 ps. Hold repair leaves ``scan_en`` free, so that the shift
+paths between neighbouring scan flops are repaired in the same pass.
 
 The targets of the tree are:
 
@@ -299,6 +293,86 @@ The insertion target allows for a root at the west edge, a tree across the
 298 um die and one clock gate level. The clock report measures every figure
 one corner at a time, since the sign-off command's clock figures count only
 the registers of one level.
+
+Post-route ECO
+--------------
+
+The tree stage and placement see estimated wires only. After detailed routing
+the ECO stage extracts the routed database and repairs it in four rounds.
+Each round reads the parasitics of the previous round's routing, repairs
+slew, setup (5 ps of margin) and hold (5 ps), legalizes the new and resized
+cells with every other cell locked, and routes again only the nets that it
+changed and those whose pin access points moved. It then extracts its own
+result for the next round. The routed wires of every other net are kept
+across pin access and the incremental global route.
+
+The first round also puts two delay cells (``HB4xp67``) between the
+``scan_en`` pin and its port buffer. In shift mode ``scan_en`` reaches scan
+enables whose clocks come up to 110 ps after the register that its budget
+counts from. The function mode holds ``scan_en`` at 0, so no timing repair
+of the flow sees this net.
+
+The clock sinks are corrected on the extracted wires as well:
+
+- In rounds 1 to 3, every clock pin with more than 60 ps of slew at SS, and
+  every port register more than 25 ps ahead of the register mean at SS, gets
+  a clock buffer at the centre of its group. The 25 ps leaves 5 ps of the 30 ps
+  window for the routing that follows.
+- Buffers of successive rounds can stack in series, so round 4, the closing
+  round, takes back port registers more than 25 ps late. On their clock
+  paths an ECO clock buffer whose only load is another one is taken out and
+  the rest are sized up. A late leaf buffer with no ECO buffer above it is
+  driven instead from a clock net within 20 um whose arrival puts its
+  registers back near the mean. The new parent must have the same clock
+  gate, or none, at the head of its chain of buffers, and a parent more than
+  15 ps off that arrival is not taken.
+
+The closing round repairs setup without rebuffering, because rebuffering
+walks the net's global route, which an ECO session takes from the guides of
+earlier stages, and a guide that reaches only one of the net's pins stops
+the tool. After design repair and again after setup repair, the loads of a
+net that its routed wire leaves over the slew limit get one buffer at their
+centre.
+
+Routing moves the SRAM advance as well. The ECO rounds leave the taps where
+the tree stage put them, because a tap moved onto a trunk buffer loads that
+buffer and moves the clocks of every register below it. The Vt step can give
+a tap a faster or a slower twin. The ECO script also holds a fifth round that
+aims the taps again, which the flow does not run.
+
+Vt step
+~~~~~~~
+
+The closing round repairs on estimated wires for the nets it changes, so its
+routing can still leave a load over the 320 ps limit at SS or a path some
+picoseconds short. The Vt step repairs the routed wires of round 4 by giving
+cells their twin of another Vt, which has the same size and pins, so no wire
+moves and the extracted parasitics stay valid. It reads the parasitics once
+for each corner.
+
+- The driver of every load above 304 ps (95% of the limit) takes its SLVT
+  twin.
+- On each path under 5 ps of setup slack at SS, the cell with the largest
+  delay that is not SLVT takes its SLVT twin, one at a time. A swap that
+  takes the worst hold slack at FF below 3 ps and below its value before is
+  undone.
+- Each register under 3 ps of hold slack at FF has its leaf clock buffer,
+  and then the leaf's parent, tried with its SLVT twin, which brings its
+  clock earlier. A swap is kept only if it raises that slack, keeps the
+  worst setup and hold slack at their aims or at their values before,
+  whichever is lower, and adds no slew violation.
+- Each SRAM whose advance at FF lies outside 50 to 85 ps has its tap tried
+  with the next faster or slower twin (RVT, LVT, SLVT). Each port register
+  more than 25 ps from the register mean at SS or FF has its leaf buffer and
+  then the leaf's parent tried the same way. A swap is kept if it brings that
+  sink nearer its aim, takes no other SRAM or port register further outside
+  its aim, and meets the same timing aims. Both aims lie 5 ps inside the
+  tree's targets.
+
+RVT buffers are used nowhere else. The step reads their LEF into its
+database, and every later stage reads their Liberty. The margins of the step
+cover the difference between our extraction and that of the sign-off
+command.
 
 Scan
 ----
@@ -555,36 +629,6 @@ Static IR drop is at most 3% per rail, with the SRAMs at full read rate:
 2.0 mW for each 256x64, 1.2 mW for each 128x64 and 0.8 mW for the 256x32,
 29.2 mW in all. SLVT stays under 35% of cells because synthesis maps to LVT
 and only timing repair may use SLVT.
-
-The last ECO round repairs on estimated wires for the nets it changes, so its
-routing can still leave a load over the 320 ps limit at SS or a path some
-picoseconds short. A Vt step on the routed wires then repairs by giving cells
-their twin of another Vt, which has the same size and pins, so no wire moves
-and the extracted parasitics stay valid:
-
-- the driver of every load above 304 ps (95% of the limit) takes its SLVT twin;
-- on each path under 5 ps of setup slack at SS, the LVT cell with the largest
-  delay takes its SLVT twin, one at a time, and a swap that takes the worst
-  hold slack at FF below 3 ps and below its value before is undone;
-- each register under 3 ps of hold slack at FF has the clock buffers above
-  it, leaf first, tried with their SLVT twin, which brings its clock earlier;
-  a swap is kept only if it raises that slack and leaves the worst setup
-  slack, the worst hold slack and the slew count no worse than the aims.
-- each SRAM whose advance at FF lies outside 45 to 80 ps on the step's own
-  figures has its tap tried with the faster or slower twin (SLVT or RVT), and
-  each port register more than 25 ps from the register mean at SS or FF has
-  its leaf buffer and then the leaf's parent tried the same way; a swap is
-  kept if it brings that sink nearer its aim, takes no other SRAM or port
-  register further outside its aim, and meets the same timing aims.
-
-The step reads every corner in one session, which gives FF arrivals about 3%
-earlier than the clock report and the SRAM advance about 5 ps lower, so its
-advance aim of 45 to 80 ps corresponds to about 50 to 85 ps in the report.
-RVT cells are used nowhere else. The step reads their LEF into its database,
-and every later stage reads their Liberty.
-
-The margins cover the difference between our extraction and that of the
-sign-off command.
 
 Hand-off views
 --------------
