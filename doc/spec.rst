@@ -540,14 +540,14 @@ inverters (0.044 um2) and buffers (0.073 um2) are the smallest cells.
 Floorplan
 ---------
 
-The first estimate was about 7,500 um2 of cells and 9,300 um2 of macros. At
-56% that gives about 30,000 um2, a die of about 275 x 110 um. Until RTL
-freeze the floorplan script derived the outline from the synthesized netlist,
-with the scan flops' area counted. The first synthesis gave 9,643 um2 of
-cells after the scan swap, so the core is 294.03 x 115.02 um (426 rows) and
-the die 298.35 x 119.34 um (run P3). The outline is fixed at RTL freeze, and
-the script now sets those 426 rows whatever netlist it reads. The netlist of
-commit 939ecaa starts at 56.35% in it.
+The outline is fixed. The core is 294.03 x 115.02 um (426 rows of 0.27 um)
+and the die 298.35 x 119.34 um (2.5:1). The core starts 2.16 um in from the
+die edge, a multiple of both the row height and the M4 pitch, so that the
+pins of a macro flush with the south core edge sit on M4 tracks. The rows
+were derived at RTL freeze from that netlist's 9,657 um2 of cells, scan flops
+counted, and the 9,300 um2 of the macros at 56%. The floorplan stage sets the
+426 rows whatever netlist it reads, and the floorplan check holds the
+starting utilization to 56% within one point.
 
 ::
 
@@ -556,27 +556,35 @@ commit 939ecaa starts at 56.35% in it.
    C  | zone | ---------- central channel, about 21 um --- |   zone    |
    S  |      | way2 way3 | logic   | slot8..15 (2 high)  |           |
 
+The x positions are those of a 270 um sketch, which the floorplan stage
+scales to the die.
+
 - The macros sit in a north band and a south band, flush with the core edge,
   one macro high (42 um, or 43.68 um for two 128x64 stacked 0.48 um apart).
-  Abutted stacks broke M4 spacing between the lowest pin of the upper macro
-  and the obstruction of the lower one (run R1).
+  The ten M4 tracks between stacked macros keep the lowest pin of the upper
+  macro at M4 spacing from the obstruction of the lower one.
 - Columns face in pairs across a pin channel of about 8 um, in orientations R0
-  and MY only, with placement blockages in the channels. The macro pins are on
+  and MY only (the west column of a pair mirrored, so that its pins face the
+  channel), with placement blockages in the channels. The macro pins are on
   M4.
 - The west zone holds ingress with the stash, configuration decode and credit
   out. The status queue and its grant register may take any part of the core
-  west of the slot gap (tdi_lock bus plan, Revision of the status queue). The east
-  zone holds egress, the drain counters, the status record registers, credit
-  in and retire.
+  west of the slot gap (tdi_lock bus plan, Revision of the status queue). The
+  east zone holds egress, the drain counters, the status record registers,
+  credit in and retire.
 - The payload ranks are placed in order from west to east: rank 1 within
   10 um of the west pins, rank 2 up to the way pin channel, rank 3 up to the
   table pin channel, rank 4 up to the slot gap, rank 5 in the slot gap, rank 6
   in the east slot pair, ranks 7 and 8 in the two halves of the east zone and
-  rank 9 within 10 um of the east pins. Four ranks do not fit in the west
-  zone, so the first estimate of ranks 1 to 4 there was dropped. The
-  placement stage fixes the registers of each rank in its part for a second
-  global placement (tdi_lock bus plan, Placement of the stations).
-- Pins are on the west and east edges only, on M4 and M6.
+  rank 9 within 10 um of the east pins. The placement stage fixes the
+  registers of each rank in its part for a second global placement and frees
+  them again for repair and legalization (tdi_lock bus plan, Placement of the
+  stations).
+- Pins are on the west and east edges only, alternately on M4 and M6 and
+  spread evenly over the edge. Each half of the payload enters at the north
+  or the south end, so that it crosses over its own macro band, with the
+  header and control in the middle next to the central channel. Scan chain
+  ``k`` has both ends in the ``k``-th of eight bands of the west edge.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -590,10 +598,11 @@ The grid uses rails on M1 and M2, straps on M5 over logic and macros, and a
 mesh on M8 and M9 with the block pins on M9. M6 and M7 carry no straps. Every
 M5 to M8 via stack lands an M6 pad under its M8 strap, so at least 65% of M6
 must stay free over the bands. That leaves 439 of 675 tracks per band, enough
-for the 330 payload bits with margin, where the earlier floor of 40% (270
-tracks) was short. The M8 straps are 1.6 um wide at a 10.8 um pitch, and each
-M5 to M8 stack is limited to 8 cuts, which leaves 85.8% of M6 free (579
-tracks per band, run P3). Stacks of the full strap width left only 68%.
+for the 330 payload bits with margin. The M8 straps are 1.6 um wide at a
+10.8 um pitch. A pad as tall as the strap would block 27 M6 tracks, so each
+M5 to M8 stack is limited to 8 cuts, which keeps its pad near 0.6 um. The
+grid stage reports the free M6 tracks of each band, and the bus plan counts
+on 579 of 675 (tdi_lock bus plan, Layers and channels).
 
 Budgets at SS
 -------------
