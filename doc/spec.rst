@@ -184,16 +184,15 @@ and transition commands. The agent keeps at most 16 responses outstanding,
 which covers the round trip at one read per cycle. Completion and rejection
 records use the other 16. Rejection records are lost once 10 of those are in
 use, so that they never hold completion records back, and the next one carries
-the number lost. ``status_ready`` never stalls the
-pipeline.
+the number lost. ``status_ready`` never stalls the pipeline.
 
-The records are formed in the east zone, by egress and the drain tracker,
-and the queue lies west of the slot gap, with its head driving the west pins. At first the records were written in
-the cycle in which they were formed. Global routing then put every worst path
-at about -70 ps, from a drain count through the 128-way record selection and
-the queue's room logic to the write enables of the 32 entries (Global route
-check of the first placement). Every record is therefore held in a register
-in the east zone and written into the queue one cycle later:
+The records are formed in the east zone, by egress and the drain tracker, and
+the queue lies west of the slot gap, with its head driving the west pins. A
+record written in the cycle in which it is formed would need a path from a
+drain count through the 128-way record selection and the queue's room logic
+to the write enables of the 32 entries, across the die in one cycle. Every
+record is therefore held in a register in the east zone and written into the
+queue one cycle later:
 
 - the record of the packet at stage 8 in cycle ``p+8`` is held at the end of
   that cycle and written at the end of ``p+9``, as the first of the two
@@ -628,11 +627,11 @@ input ports (400 and 500 ps budgets)                first rank within 10 um of
 =================================================== ==========================
 
 ``status_ready`` is the one input whose first rank is spread out. It reaches
-the head of the status queue, its read pointer and its counts. The bus plan
-allows them anywhere west of the slot gap, and placement P12b put them
-between 54 and 113 um from the west edge, so its 570 ps go mostly to wire.
-Trial P10d held those registers to the west zone, and the path then missed by
-54.7 ps after the clock tree, against +17.5 ps with the queue left whole.
+the head of the status queue, its read pointer and its counts, which are
+placed with the rest of the queue anywhere west of the slot gap, so most of
+its 570 ps go to wire. Held to the west zone apart from the entries that they
+select, these registers made the path slower, not faster (record "Status
+queue west of the slot gap"), so the queue is placed whole.
 
 Static IR drop is at most 3% per rail, with the SRAMs at full read rate:
 2.0 mW for each 256x64, 1.2 mW for each 128x64 and 0.8 mW for the 256x32,
