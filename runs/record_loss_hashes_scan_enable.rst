@@ -371,3 +371,16 @@ at SS against 480, 329.3 ps at FF against 300). The sign-off command's
 clocks group passes on T20 (10 of 10 items, port skew among them), and so do
 the constrained and SDC groups; the run ends SIGNOFF PARTIAL with
 parasitics and electrical open.
+
+Earlier floorplan and placement figures
+---------------------------------------
+
+- Run P3 sized the outline from the first synthesized netlist (RTL 80d4052),
+  whose cells took 9,643 um2 after the scan swap. With the 22 macros at 56%
+  that gave a core of 294.03 x 115.02 um (426 rows) and a die of
+  298.35 x 119.34 um, the outline that RTL freeze then fixed.
+- P3's grid report left 85.8% of M6 free over the macro bands (579 of 675
+  tracks per band), with each M5 to M8 stack limited to 8 cuts.
+- Placement P12b put the registers that ``status_ready`` reaches (the head of
+  the status queue, its read pointer and its counts) between 54 and 113 um
+  from the west edge.
