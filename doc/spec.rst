@@ -119,10 +119,10 @@ for random keys, so some ranges needed more than 48 stash entries. With the
 single-product masks of commit da34d18 the reference model leaves 57 pairs of
 requester IDs 0x4967 and 0x4968 on stream IDs 0xB5F03 to 0xB6102 for the
 stash, and the present masks place that set with 14. The second product term
-brings the ranges into line with random sets. The stash sizing
-run of commit 8de5b2e, with 2,000 sets a shape, placed random sets and ranges
-of consecutive requester IDs on consecutive stream IDs for each of the 11
-splits of the 1,024 pairs, half of them aligned:
+brings the ranges into line with random sets. The stash sizing run of commit
+8de5b2e, with 2,000 sets a shape, placed random sets and ranges of
+consecutive requester IDs on consecutive stream IDs for each of the 11 splits
+of the 1,024 pairs, half of them aligned:
 
 ============================== ========= ============
 Stash entries used             Worst     Mean
@@ -131,8 +131,8 @@ random sets                    36        21.3
 ranges, over the 11 splits     38        19.5 to 20.7
 ============================== ========= ============
 
-No set needs 40 entries or more, so the 48 entries leave a margin of 10 over
-the worst set.
+No set of the run used 40 entries or more, and the worst set leaves 10 of the
+48 entries free.
 
 Lock state and drain
 --------------------
