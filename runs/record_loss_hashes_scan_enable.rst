@@ -75,6 +75,48 @@ The placement model built its graph from untagged tuples, so a key such as
 (1, 0) was the same node as way 1, entry 0. Random keys never met this, but
 small consecutive IDs did, and the matching failed. Its nodes are now tagged.
 
+Ranges on ranges of stream IDs
+------------------------------
+
+The single product term still left some ranges short. Requesters 0x4967 and
+0x4968 on streams 0xB5F03 to 0xB6102 need 57 stash entries, so 9 of the
+1,024 pairs cannot be placed, and requesters 0xE0E6 to 0xE0E9 on 0x9DF79 to
+0x9E078 need 56. Over a range only the low bits of the two IDs and their
+carries vary, and on such a set one product of two parities per bit leaves
+the four indices less even and less independent than on random keys.
+Commit 8de5b2e adds a second product term to each index bit, with all five
+mask tables drawn anew by model/hash_masks.py.
+
+We screened 20 seeds of the two-product form on 300 ranges of each split and
+300 random sets, and took the six best to 5,000 of each. Seed 900004 needed
+at most 41 entries there, against 38 for its random sets. The screening ran
+a vectorised copy of the model's hash and matching outside the repository,
+which gave the model's figures on the two ranges above. Single-product seeds
+screened the same way reached 44 to 50 entries on some split at 10,000
+ranges, and their mean over ranges stayed below that of random sets while
+their tail was longer.
+
+The committed stash sizing run (``model/stash_sizing.py --sets 2000 --jobs
+8``) takes 2,000 random sets and 2,000 ranges of each of the 11 splits, half
+of them aligned. On the masks before and after the change:
+
+====================== ============================== ==============================
+Sets of 1,024 pairs    Before (939ecaa)               After (8de5b2e)
+====================== ============================== ==============================
+random                 worst 36, mean 21.3            worst 36, mean 21.3
+1 x 1,024              worst 34, mean 15.1            worst 38, mean 19.9
+2 x 512                worst 38, mean 18.4            worst 37, mean 20.4
+4 x 256                1 set over 48                  worst 36, mean 20.1
+8 x 128                worst 42, mean 19.5            worst 33, mean 19.7
+16 x 64                worst 44, mean 17.7            worst 34, mean 20.0
+32 x 32 to 1,024 x 1   worst 39, means 14.5 to 18.9   worst 37, means 19.5 to 20.7
+====================== ============================== ==============================
+
+The "before" column ran the same script on a copy of the model with the
+masks of 939ecaa. After the change the two ranges above need 14 and 17 stash
+entries, and the four shapes of the section above 20 to 23. The synthesized netlist of run R21 holds 69,126
+cells against 68,667 for R18, 459 more for the 64 added parity trees.
+
 Scan enable in the shift mode
 -----------------------------
 
