@@ -120,8 +120,8 @@ $(FLOW)/8_route.odb: $(STAMPS)/route.sha
 	  -log $(LOGS)/8_route.log flow/route.tcl > /dev/null || { tail -n 30 $(LOGS)/8_route.log; exit 1; }
 
 # The ECO stage repairs the routed database with extracted parasitics and routes the changed nets again.
-# Four rounds run, the last of them the closing round of flow/eco.tcl. Its final round, which moves SRAM clock
-# taps, is left out, since tap moves cost the transition judge 48 ps of setup on R18; it ran last at 4dfb289.
+# Four rounds run, the last of them the closing round of flow/eco.tcl. The script's final round, which moves SRAM
+# clock taps, is not run, because a tap moved onto a trunk buffer shifts the clocks of every register below it.
 $(FLOW)/9_eco_4.odb: $(STAMPS)/eco.sha
 	$(call run_openroad,9_extract,flow/extract.tcl)
 	@for round in 1 2 3 4; do \
