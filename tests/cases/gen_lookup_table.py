@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import random
 import sys
 from pathlib import Path
@@ -68,6 +69,11 @@ def write_case(path, pairs, command):
 
 
 def main():
+    # The matching in model/placement.py visits nodes in set order, which follows the string hash,
+    # so the script runs again under a fixed hash seed to write the same files every time.
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        os.execve(sys.executable, [sys.executable, *sys.argv], {**os.environ, "PYTHONHASHSEED": "0"})
+
     parser = argparse.ArgumentParser(description="table cases of the lookup bench runs")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random full table")
     args = parser.parse_args()
