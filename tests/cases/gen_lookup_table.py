@@ -14,6 +14,9 @@ from model.placement import STASH, place, stash_used  # noqa: E402
 PAIRS = 1024
 CONTEXTS = 128
 CASES = ROOT / "tests" / "cases"
+RANGE_REQUESTERS = (0x4967, 0x4968)
+RANGE_FIRST_STREAM = 0xB5F03
+RANGE_STREAMS = 512
 
 
 def way_entry(requester_id, stream_id, context):
@@ -34,6 +37,13 @@ def random_pairs(seed):
 
 def consecutive_pairs():
     return [(requester_id, 0) for requester_id in range(PAIRS)]
+
+
+# Two neighbouring requesters on 512 consecutive streams, which one product term per index bit
+# spread so unevenly that the pairs needed more entries than the stash holds
+def range_pairs():
+    return [(requester_id, stream_id) for requester_id in RANGE_REQUESTERS
+            for stream_id in range(RANGE_FIRST_STREAM, RANGE_FIRST_STREAM + RANGE_STREAMS)]
 
 
 def write_case(path, pairs, command):
@@ -81,6 +91,7 @@ def main():
     script = "tests/cases/gen_lookup_table.py"
     write_case(CASES / "lookup_full_table.hex", random_pairs(args.seed), f"{script} --seed {args.seed}")
     write_case(CASES / "lookup_consecutive_table.hex", consecutive_pairs(), script)
+    write_case(CASES / "lookup_range_table.hex", range_pairs(), script)
 
 
 if __name__ == "__main__":
