@@ -47,12 +47,13 @@
     "inc": [],
     "data": [
       "tests/cases/lookup_full_table.hex",
-      "tests/cases/lookup_consecutive_table.hex"
+      "tests/cases/lookup_consecutive_table.hex",
+      "tests/cases/lookup_range_table.hex"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lookup+consecutive_pairs",
+      "+test=lookup+consecutive_pairs+range_pairs",
       "+test=rules",
       "+test=drain",
       "+test=status+steady_rejections+stale_retires",

@@ -1039,6 +1039,34 @@ package tdi_lock_bench_pkg;
       settle();
     endtask
 
+    // Requesters 0x4967 and 0x4968 on streams 0xB5F03 to 0xB6102, a range that needed 57 stash
+    // entries when each index bit had a single product term
+    task test_range_pairs();
+      logic [15:0] rid;
+      logic [19:0] sid;
+
+      start_run(1'b0);
+      clear_tables();
+      for (int i = 0; i < INTERFACES; i++)
+        write_context(i, 8'(i), 1'b0, 1'b1);
+      load_table("tests/cases/lookup_range_table.hex");
+      foreach (pair_rid[n]) begin
+        rid = 16'h4967 + 16'(n / 512);
+        sid = 20'hB5F03 + 20'(n % 512);
+        if (pair_rid[n] != rid || pair_sid[n] != sid)
+          model.problem($sformatf("line %0d of the range case is requester %0h on stream %0h, not %0h on %0h",
+                                  n, pair_rid[n], pair_sid[n], rid, sid));
+      end
+      set_port(1'b1);
+      fabric_retires = 1'b1;
+
+      for (int n = 0; n < 1024; n++) begin
+        request(n, random_page(), 1'(chance(25)), 1'(chance(50)), 1'b0, 8'(pick(0, 255)), 1'(chance(50)));
+        expect_forward(pair_ctx[n], pair_way[n] == 4 ? "ID range, stash pair" : "ID range, way pair");
+      end
+      settle();
+    endtask
+
     // One request with its expected outcome, 0 for forwarded
     task judged(int pair, logic [39:0] page, bit write, bit translated, logic [7:0] enc,
                 bit trusted, int reason, string note);
@@ -3024,6 +3052,7 @@ package tdi_lock_bench_pkg;
         "workload":          test_workload();
         "lookup":            test_lookup();
         "consecutive_pairs": test_consecutive_pairs();
+        "range_pairs":       test_range_pairs();
         "rules":             test_rules();
         "drain":             test_drain();
         "sweep":             test_sweep();
