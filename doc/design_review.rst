@@ -30,7 +30,7 @@ Faults found in the plan
      - high
      - Four ways of 256 cannot hold every set of 1,024 pairs. Random sets leave 10 to 30 pairs that no way can take.
      - 48-entry register stash, compared at stage 1 and merged at stage 2.
-     - Stash sizing run of the reference model: 300 random sets and 300 ranges of consecutive IDs, at most 32 and 35 of 48 entries. Bench run ``test=lookup`` with a full table, 26 pairs in the stash.
+     - Stash sizing run of the reference model: 2,000 random sets and 2,000 ranges of consecutive IDs for each of the 11 splits, at most 36 and 38 of 48 entries. Bench run ``test=lookup`` with a full table, 25 pairs in the stash.
    * - DR2
      - high
      - The shipped models of two macros OR the write data into the old word, so a rewrite from context 5 to 2 reads back 7 and a clear changes nothing.
@@ -211,9 +211,9 @@ Cases found on the laid-out design
      - Bench runs ``test=steady_rejections`` (record 12 cycles after the completion, bound 13) and ``test=stale_retires`` (at the bound of 14 cycles). Both fail on the RTL before the change. Model tests.
    * - R5.2
      - high
-     - The way hashes were linear, and each maps a range of consecutive IDs onto a few indices that the four ways share. Requesters 0x0000 to 0x03FF on stream 0 left 256 pairs for the 48-entry stash, and 208 of the 1,024 requests missed.
-     - A product of two parities is added to each index bit. The stash sizing run takes ranges of consecutive IDs as well as random sets.
-     - Stash sizing run, 300 random sets and 300 ranges, at most 32 and 35 stash entries. Bench run ``test=consecutive_pairs`` (1,024 pairs, 13 in the stash, every request passes), which fails on the RTL before the change.
+     - The way hashes were linear, and each maps a range of consecutive IDs onto a few indices that the four ways share. Requesters 0x0000 to 0x03FF on stream 0 left 256 pairs for the 48-entry stash, and 208 of the 1,024 requests missed. With one product of two parities added to each bit, requesters 0x4967 and 0x4968 on streams 0xB5F03 to 0xB6102 still left 57.
+     - Two products of two parities each are added to each index bit. The stash sizing run takes every split of a range of consecutive requester IDs on consecutive stream IDs as well as random sets.
+     - Stash sizing run, 2,000 random sets and 2,000 ranges of each split, at most 36 and 38 stash entries. Bench runs ``test=consecutive_pairs`` (22 pairs in the stash) and ``test=range_pairs`` (the second range, 14 in the stash), every request passes. Each fails on the RTL before its change.
    * - R5.3
      - medium
      - ``scan_en`` was held by case analysis in both modes, so no mode checked its fall before a capture edge or its rise after it, on the scan enables of 13,033 flops and the test enables of every clock gate.
