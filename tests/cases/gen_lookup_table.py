@@ -86,12 +86,13 @@ def main():
 
     parser = argparse.ArgumentParser(description="table cases of the lookup bench runs")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random full table")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder for the case files")
     args = parser.parse_args()
 
     script = "tests/cases/gen_lookup_table.py"
-    write_case(CASES / "lookup_full_table.hex", random_pairs(args.seed), f"{script} --seed {args.seed}")
-    write_case(CASES / "lookup_consecutive_table.hex", consecutive_pairs(), script)
-    write_case(CASES / "lookup_range_table.hex", range_pairs(), script)
+    write_case(args.out / "lookup_full_table.hex", random_pairs(args.seed), f"{script} --seed {args.seed}")
+    write_case(args.out / "lookup_consecutive_table.hex", consecutive_pairs(), script)
+    write_case(args.out / "lookup_range_table.hex", range_pairs(), script)
 
 
 if __name__ == "__main__":
