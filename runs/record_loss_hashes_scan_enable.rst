@@ -414,6 +414,86 @@ clocks group passes on T20 (10 of 10 items, port skew among them), and so do
 the constrained and SDC groups; the run ends SIGNOFF PARTIAL with
 parasitics and electrical open.
 
+Layout of the current flow (R20 and R21)
+----------------------------------------
+
+R20 is ``make signoff`` of commit 72c28ac, the RTL of 939ecaa with the clock
+port buffer, the renamed ``scan_en`` delay nets and the four-round ECO. Its
+stages up to placement were taken from R18, whose inputs hash the same
+(stamps by content), so it started at the tree stage. R21 is ``make
+signoff`` of commit 8de5b2e, the two-product hashes, from an empty build
+folder. The local CI run of commit 52f98df placed the same database as R21
+(5_place.odb 21380f2edc970c1c, synthesized netlist 1249cf393375abb4).
+
+======================== ===================== =====================
+Stage figure             R20 (RTL 939ecaa)     R21 (RTL 8de5b2e)
+======================== ===================== =====================
+Synthesized cells        68,667 (R18)          69,126
+Placement setup / hold   +22.8 / -2.2 ps (R18) +23.5 / -2.2 ps
+Tree setup / hold        +7.0 / +4.9 ps        -75.7 / +4.0 ps
+Global route             -0.6 / -17.4 ps       -44.0 / +1.9 ps
+Detailed route           0 markers, 39 min     running
+Routed and extracted     +6.7 / -5.2 ps        -
+ECO round 1              +1.8 / +5.1 ps        -
+======================== ===================== =====================
+
+R21's tree stage ends 75.7 ps short on ``configuration.control_8[0]`` to the
+enable of ``egress.gate``. Its hold pass, which leaves ``scan_en`` free,
+inserted 185 delay cells against 3 on R20 and ended at -46.3 ps on scan
+enables, and one of them (``hold20323``, 117 ps) sits on that register's
+output. The global route stage repairs on its own estimate and started from
+-185.3 ps on R20, so the stage was not stopped. It ended at -44.0 ps, with 6
+endpoints short, on the path from ``status_ready`` to the status queue's
+shared count, whose last gate (an AOI21x1 into 16.3 fF) gives 175 ps of
+slew; on R20 the same path had +7.1 ps. The make run went on into detailed
+routing, since the ECO rounds repair such paths on extracted wires (R18
+went from -18.8 ps routed to -6.5 ps in three rounds).
+
+R20's routed and extracted database gives the clock report on
+``8_route.spef``:
+
+======================== ================ ================ ===========
+Figure                   R18 routed       R20 routed       Target
+======================== ================ ================ ===========
+Mean insertion at FF     329.3 ps         335.2 ps         at most 300
+Mean insertion at SS     499.5 ps         494.2 ps         at most 480
+SRAM advance at FF       50.8 to 149.0 ps 56.4 to 163.9 ps 45 to 90
+Worst port register, FF  -34.4 ps         -60.9 ps         within 30
+======================== ================ ================ ===========
+
+The port buffer took the slew off the root buffer's input but not the
+delay. On the placement estimate the tree stage put the register mean at
+252.1 ps at FF, 83 ps below the routed figure. The expanded clock paths of
+R18 show where: the port net read 55.8 ps to ``clkbuf_0_clk`` at the die
+centre on the estimate and 104 to 118 ps routed, 48.7 fF against 32.9, while
+its other load, the first of the delay chain that leads to the register
+tree's second root near the pin, moved by 4 ps. SRAM taps and registers
+below the two roots therefore move apart after routing, by up to 95 ps,
+and the clock report's targets are missed while the tree is balanced on this
+estimate. The ECO rounds correct port registers but no longer the taps.
+
+Trial T21 added to R21's tree stage three BUFx16f repeaters, at most 40 um
+apart, on the wire from the port buffer to ``clkbuf_0_clk``. We judged it by
+the clock report on global-route parasitics (a global route of the tree
+database with the flow's layer settings, then ``estimate_parasitics
+-global_routing``), against R21's tree database read the same way:
+
+======================== ================ ================ ===========
+Figure (global route)    R21 tree         T21 tree         Target
+======================== ================ ================ ===========
+Mean insertion at FF     354.8 ps         281.3 ps         at most 300
+Mean insertion at SS     463.8 ps         499.6 ps         at most 480
+Register skew at FF      177.5 ps         132.2 ps         -
+SRAM advance at FF       46.3 to 180.1 ps 44.2 to 136.7 ps 45 to 90
+Worst port register, FF  -69.1 ps         -30.9 ps         within 30
+======================== ================ ================ ===========
+
+The repeaters took 73 ps off the register mean at FF and halved the worst
+port register, but the tree became buffer-bound, so its SS figure rose
+above the target, and the SRAM advance still spreads over 92 ps. T21's tree
+stage itself ended at +19.4 ps of setup and +5.4 ps of hold. It was not
+adopted, and the layout went on with R21's tree.
+
 Earlier floorplan and placement figures
 ---------------------------------------
 

@@ -100,6 +100,9 @@ R19   939ecaa   4dfb289   ECO round 4 -47.3      -64       -2.3       0        0
 T18   939ecaa   f686033   Vt step     +5.5       0         +5.4       0        0     8,451
 T19   939ecaa   e20f916   clock tree  +7.0       0         +4.9       -        -     8,451
 T20   939ecaa   76aa923   Vt step     +6.5       0         +5.4       0        0     8,451
+R20   939ecaa   72c28ac   ECO round 1 +1.8       0         +5.1       0        0     8,451
+R21   8de5b2e   8de5b2e   global rt.  -44.0      -86.5     +1.9       0        -     8,523
+T21   8de5b2e   work tree clock tree  +19.4      0         +5.4       -        -     8,523
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -273,6 +276,17 @@ T20   939ecaa   76aa923   Vt step     +6.5       0         +5.4       0        0
 - T20 (same record): ECO round 4 of 76aa923 (the closing round without tap
   moves) on R18's round-3 database, then the Vt step and the final stage, in
   a work clone. Slack is the Vt step's report.
+- R20 and R21 ("Record loss, lookup hashes and scan enable", section Layout
+  of the current flow): ``make signoff`` of 72c28ac with its stages up to
+  placement taken from R18 (equal stamps), and of 8de5b2e from an empty
+  folder. Each row gives the last stage that had ended when these records
+  were written; both runs were still going. R20's slack is its first ECO
+  round's own extraction, R21's the global route stage's estimate. R21's
+  area is measured as R16's.
+- T21 (same record): R21's tree stage with three repeaters on the wire from
+  the clock port buffer to the tree's root, in a work clone. Slack is the
+  stage's own estimate; judged by the clock report on global-route
+  parasitics and not adopted.
 - TG1 ("Estimate against extraction"): the global route stage's commands
   on R9's tree database in a work session, with two repair passes on the
   final routes, then detailed routing and extraction without fill and

@@ -26,16 +26,11 @@ only M6, the one east-west layer over the bands, is drawn.
 The table gives the last signed-off build: commit 075d533, run R9, one
 `make signoff` from an empty build folder, with **SIGNOFF PASS** from the
 sign-off command (E27, 28 groups passed, none failed) and every own check
-passing. The current commit is **not signed off**. Since 075d533 the placement
-mirrors cells in a fixed order, the later stages read the SPEF for each
-corner, the ECO rounds remove no buffer and move no SRAM tap, the
-transition verdict moved in the RTL, the global route stage repairs on its
-final routes, the hand-off views were rewritten, the status queue loses
-rejection-class records from 10 shared entries, the lookup hashes gained a
-product term, the shift mode times `scan_en` and the floorplan keeps the
-frozen outline whatever the netlist. The layout of these changes (runs R18
-and R19, trial T18) reached the sign-off command, which failed on four
-causes (see Closed and open).
+passing. The current commit is **not signed off**. Its RTL differs from
+075d533 in the status queue's loss rule, the lookup hashes (two product terms
+per index bit) and the place of the transition verdict, its shift mode times
+`scan_en`, and most flow stages have changed. Its layout is run R21 (see
+Closed and open).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -79,136 +74,63 @@ CI.
 
 Closed:
 - the specification, interface note, design review, reference model, Murphi
-  models, RTL and testbench; the size by unit in the specification (runs U1
-  and U2, about 68,000 synthesized cells at 16 range slots)
-- the RTL freeze at commit d128f02, which fixed the outline, and three
-  changes after it with their reports (the last two in the record "Record
-  loss, lookup hashes and scan enable", review cases R5.1 and R5.2):
-  commit b78676d loses rejection-class records from 10 shared entries, so a
-  steady stream of rejections no longer holds a completion record back
-  (bench tests `steady_rejections` and `stale_retires`, which fail on the RTL
-  before it); commit 939ecaa adds a product of two parities to each way hash
-  bit, so ranges of consecutive IDs are placed like random sets (stash sizing
-  run: at most 32 of 48 stash entries for 300 random sets and 35 for 300
-  ranges; bench test `consecutive_pairs` with 1,024 consecutive requester
-  IDs, which fails on the RTL before it); bench, coverage (100% lines, 98.6%
-  branches) and mutants (30 of 30) pass on them (`make bench` at 1006dae,
-  and the local CI run of 733823b); and commit 7c44a80 keeps the transition verdict in
-  the drain tracker until the response at stage 8, because merged into the
-  stage-3 control word it crossed the die twice in one cycle (-115 ps at
-  global route of X0); bench, coverage, mutants (30 of 30) and the four-state
-  check pass on it
-- the flow from synthesis to GDS, with its post-route ECO and Vt step, and
-  one uninterrupted `make signoff` from an empty folder with SIGNOFF PASS
-  (R9 at 075d533)
-- repeatability through routing: two fresh clones of commit 3e94c3f (R10
-  and R11) gave byte-identical databases from synthesis to the routed
-  database and its SPEF (record "Repeatability across clones"); the cause of
-  the earlier differences was the order of `optimize_mirroring`, replaced by
-  a pass in name order; CI places at the signed-off thread count, and a
-  local run of .ci/run on commit 3252bb4 placed the same database as R14 and
-  R15 (73f7884cc367c432) and passed in 23 minutes beside two flow runs
-- the FF figures of the multi-corner stages: the SPEF is read for each
-  corner, which gives every corner a single-corner session's delays (record
-  "Parasitics per corner", T11)
+  models, RTL and testbench, and the size by unit in the specification (runs
+  U1 and U2, about 68,000 synthesized cells at 16 range slots)
+- the RTL after freeze, each change with a bench test that fails on the RTL
+  before it: rejection-class records are lost from 10 shared status entries
+  on, so a completion record always finds its grant (`steady_rejections`,
+  `stale_retires`); each lookup index bit is a linear term and two products
+  of parities, so ranges of consecutive requester IDs on consecutive stream
+  IDs are placed like random sets (`consecutive_pairs`, `range_pairs`; the
+  stash sizing run of 8de5b2e needs at most 36 of 48 stash entries for
+  2,000 random sets and 38 for 2,000 ranges of each of the 11 splits); the
+  transition verdict stays in the drain tracker until the response
+- bench, coverage and mutants on the current RTL: 12 of 12 bench runs pass,
+  100% of lines and 98.6% of branches are covered, and 30 of 30 mutants and
+  20 of 20 in control are caught (the local CI run of commit 52f98df)
+- the shift mode times `scan_en` at its 40% port budget, and the first ECO
+  round puts two delay cells behind its pin for the hold that this shows
+- the flow from synthesis to GDS with its post-route ECO and Vt step; the
+  flow of commit 075d533 gave one uninterrupted `make signoff` with SIGNOFF
+  PASS (R9)
+- repeatability: two fresh clones of one commit gave byte-identical
+  databases from synthesis to the third ECO round (R18 and R19), and the
+  local CI run of 52f98df placed the same database as R21
 - hand-off views: an abstract written from the database, early and late
   Liberty models per corner with an own model check (every port arc within
   5 ps of the netlist at SS and FF), hand-off SDCs with plain budgets, and
-  the integration notes (doc/views.rst, doc/integration.rst); the committed
-  views are R9's
-- the shift mode times `scan_en` at its 40% port budget (commit 8a3ebb8,
-  review case R5.3), and the first ECO round puts two delay cells behind its
-  pin for the hold that this shows (commit 4e879c1: on R16's clock tree
-  database -30.2 ps at SS and -26.4 ps at FF before, +101.1 and +42.6 ps
-  after, on the placement estimate)
-- the documents: the stash after a reset, the context of a rejection during
-  a clear, the cycle of entry into reset, a nop during a clear, a drain read
-  before an error, the sets the lookup is sized for, the loss rule of the
-  status queue and the committed hand-off views in the integration notes
-- repeatability on the current RTL: R16 and R17 (two fresh clones) gave
-  byte-identical databases from synthesis to global route, and the local CI
-  run of 733823b placed the same database (d1da96e5ae52b8ae) and passed in
-  45 minutes beside the two flow runs; R18 and R19 (two fresh clones on the
-  frozen outline) gave byte-identical databases from synthesis to the third
-  ECO round (record "Record loss, lookup hashes and scan enable", section
-  Layout on the frozen outline)
-- ECO rounds that route only what changed: the routed wires are held off
-  their nets across `pin_access` and the incremental global route (commit
-  cc985bd), so a round of R18 takes 25 to 42 minutes instead of 55 and ends
-  without a router marker
-- timing before detailed routing: the global route stage repairs twice more
-  on its final routes with the changed nets routed incrementally (commit
-  8a815da) and ends at +7.3 ps of setup at SS and +10.0 ps of hold at FF on
-  its estimate (XG); in trial TG1 the same passes on R9's tree gave a routed
-  and extracted database at -0.1 ps and -2.9 ps before any ECO (record
-  "Estimate against extraction")
+  the integration notes (doc/views.rst, doc/integration.rst)
 
 Open:
-- The current commit is not signed off. R18 and R19 (commit 4476a3a on the
-  frozen outline, taken up again at 9274c84) gave a routed database at
-  -18.8 ps of setup at SS and +3.7 ps of hold at FF, and -6.5 ps and
-  +5.4 ps after three ECO rounds. The closing and final rounds (4 and 5)
-  first stopped on two tool errors (RSZ-0074 in rebuffering, GRT-0116 in the
-  incremental global route; commits 553107b and 4dfb289), and then moved 22
-  SRAM clock taps, which shifted the register clocks and left the transition
-  judge at -54.1 ps (-23.8 ps after the Vt step). Commit f686033 ended the
-  ECO after round 3 (commit 76aa923 then brought the closing round back
-  without tap moves), and trial T18 ran the Vt step and the final stage of
-  f686033 by hand on R18's round-3 database (+5.5 ps setup, +5.4 ps hold).
-  The full `signoff run` on T18 (E29) gave SIGNOFF FAIL with 16 groups
-  passed, among them slack in both modes (the shift mode with `scan_en`
-  free), DRC, LVS, routing, bench, coverage and mutants. The failures have
-  four causes:
-  - the nets `scan_en_hold_1` and `scan_en_hold_2` carry the names of the
-    ECO's delay cells, and a Verilog netlist keeps nets and instances in
-    one name space, so Yosys stops on the final netlist (gatesim, size,
-    equivalence, RTL match, structure, crossings, power and IR drop fail
-    to run) and the nets read back without parasitics; commit e006f9d
-    renames them, which needs the ECO again;
-  - slew: 361.5 ps at SS on `clkbuf_0_clk/A` against 320 ps, since the
-    clock port's net runs from the west edge pin to the root buffer at the
-    die's centre with a detour to the north edge; commit e20f916 puts a
-    buffer next to the pin in the tree stage (trial T19 on R18's placement:
-    2.9 fF and 17.3 ps on the port net, +7.0 ps setup and +4.9 ps hold on
-    the estimate), not yet routed;
-  - port skew: `credit_out[3]` 62.2 ps after the mean of the port registers
-    at SS (at most 50), below two ECO clock buffers in series, which only
-    the closing round takes out. Commit 76aa923 runs the closing round
-    again without its tap moves; trial T20 (its round 4 on R18's round-3
-    database, then the Vt step) gave +6.5 ps of setup and +5.4 ps of hold,
-    and `signoff run --only timing,clocks` passed slack in both modes; the own
-    clock report puts every port register within 18.0 ps of the mean at
-    SS, and the sign-off command's clocks group passes (10 of 10 items);
-  - record: timed endpoints 70,165 against 56,912 (the shift mode now times
-    `scan_en`), exceptions 5 against 6 and wire length 815,730 um against
-    790,475, to be renewed with `--record` on the run that signs off.
-  Own checks on T18: the model check, abstract check and cell mix pass, the
-  clock report fails, the netlist latency and four-state checks fail to
-  build on the name clash, and the scan shift simulation did not run in
-  the work clone, which had no scan stage report.
-  T18 is not a clean run: its stages up to ECO round 3 ran at 9274c84, whose
-  scripts for them differ from f686033's only in the overflow flag of
-  4dfb289, which acts only on overflow, and round 3 had none. No clean
-  `make signoff` of the current commit has run.
-- The SRAM clock advance after routing is not corrected any more, and the
-  own clock report on T20 fails: SRAM advance 50.8 to 142.8 ps at FF
-  against 45 to 90, and mean insertion 499.6 ps at SS and 329.3 ps at FF
-  against at most 480 and 300. The tree stage has to place the taps for
-  the routed wires before this can close.
-- Round 4 of 4dfb289 gave databases of different bytes in R18 and R19 with
-  line-for-line equal reports; the flow no longer runs it, and the cause
-  was not looked into.
-- The flow takes about 7 hours from a clean folder by R18's stage times
-  (global route 77 minutes, detailed routing 61 beside another run, four
-  ECO rounds about 130 minutes), longer than a session leaves for it after
-  the sign-off run.
+- The current commit is not signed off. Its layout is run R21, `make
+  signoff` from an empty build folder of commit 8de5b2e, whose RTL and flow
+  scripts the current commit keeps (later commits change the testbench,
+  tests and documents). When this was
+  written it was in detailed routing, after a global route without overflow
+  at -44.0 ps of setup at SS (the `status_ready` path into the status
+  queue's shared count) and +1.9 ps of hold at FF. The four ECO rounds, the
+  Vt step and the sign-off run follow. R20, the same flow on the RTL before
+  the second hash product term (commit 72c28ac), had ended its first ECO
+  round at +1.8 ps of setup and +5.1 ps of hold. Neither has reached the
+  sign-off command, so the items of signoff/pending stand.
+- The committed views are R9's (signoff/pending); `make handoff` replaces
+  them from the run that signs off, and release 1.0 waits for it.
+- The own clock report misses its targets on routed databases. On R20's
+  routed database the register mean is 335.2 ps at FF and 494.2 ps at SS
+  (at most 300 and 480), and the SRAM advance 56.4 to 163.9 ps at FF (45 to
+  90). The tree is balanced on the placement estimate, which reads the bare
+  wire from the clock port buffer to the tree's root at the die centre about
+  60 ps fast at FF, and only part of the tree hangs below that wire. Trial
+  T21 split it with repeaters and met the FF insertion on a global-route
+  estimate, but not the SS insertion or the SRAM advance (record "Record
+  loss, lookup hashes and scan enable", section Layout of the current flow).
+- The flow takes about 7 hours from an empty folder, more than a session
+  leaves for it with the sign-off run.
 - Repeated code: flow/size_by_unit.tcl repeats the synthesis steps of
   flow/synth.tcl, and flow/picture.tcl the floorplan queries of
-  flow/stations.tcl; a shared file would change the stamps of the stages that
-  source it, so it waits for the next change there.
-- The committed views come from R9 and differ from what the current flow
-  builds (signoff/pending); release 1.0 waits for two clean runs of one
-  commit that sign off.
+  flow/stations.tcl.
+- The final ECO round of flow/eco.tcl, which moves SRAM clock taps, is not
+  run by the flow; it ran last at commit 4dfb289 (runs R18 and R19).
 
 ## Tools
 
@@ -238,7 +160,7 @@ that runs repeat.
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn scan place cts groute route eco final gds` | flow stages, each saving a checkpoint in `build/flow` |
 | `make views` | the hand-off views in `build/flow/views` |
-| `make signoff` | the whole flow to GDS and the views, then the own checks beside the full `signoff run` (about 7 hours from a clean folder at R18's stage times, an estimate, since no clean run of the current flow has finished) |
+| `make signoff` | the whole flow to GDS and the views, then the own checks beside the full `signoff run` (about 7 hours from a clean folder at R18's stage times, an estimate, since no clean run of the current flow has finished); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in the same run, and `SIGNOFF_JOBS` sets the command's jobs |
 | `make own-checks` | clock report, scan shift simulation, latency and four-state check on the final netlist, cell mix and outline, bus plan |
 | `make picture` | the layout picture in runs/ from the routed database |
 | `make model` | the Murphi models (outside CI) |
