@@ -309,8 +309,8 @@ sign-off run of T18 shows it, where Yosys stops on the final netlist::
 
   final.v:337386: ERROR: Cannot add cell `\scan_en_hold_1' because a signal with
   the same name was already created at final.v:82649.7-82649.21!
- Commit e006f9d
-names them ``scan_en_delayed_1`` and ``scan_en_delayed_2``; it acts from
+
+Commit e006f9d names them ``scan_en_delayed_1`` and ``scan_en_delayed_2``; it acts from
 ECO round 1, so it needs the ECO again and was not run.
 
 The clock port's net reaches two buffers, ``delaybuf_44_clk`` near the west
@@ -493,6 +493,25 @@ port register, but the tree became buffer-bound, so its SS figure rose
 above the target, and the SRAM advance still spreads over 92 ps. T21's tree
 stage itself ended at +19.4 ps of setup and +5.4 ps of hold. It was not
 adopted, and the layout went on with R21's tree.
+
+To see which estimate a tree stage could aim on, we read R20's tree
+database on global-route parasitics as above and set it beside the placement
+estimate and R20's routed and extracted database (FF):
+
+=============================== =========== ============ ========
+Figure                          Placement   Global route Routed
+=============================== =========== ============ ========
+Register mean                   252.1 ps    345.9 ps     335.2 ps
+SRAM arrival, off the routed    -3.6 to     -14.5 to     -
+figure                          -108.7 ps   +23.9 ps
+=============================== =========== ============ ========
+
+The global-route estimate gives every SRAM's routed clock arrival within
+24 ps and the register mean within 11 ps, where the placement estimate is
+off by up to 109 ps. Taps and port register branches aimed on a global
+route inside the tree stage would therefore land near their targets after
+routing. That change, with or without T21's repeaters, needs a new layout
+from the tree stage and has not been made.
 
 Earlier floorplan and placement figures
 ---------------------------------------

@@ -122,7 +122,10 @@ Open:
   wire from the clock port buffer to the tree's root at the die centre about
   60 ps fast at FF, and only part of the tree hangs below that wire. Trial
   T21 split it with repeaters and met the FF insertion on a global-route
-  estimate, but not the SS insertion or the SRAM advance (record "Record
+  estimate, but not the SS insertion or the SRAM advance. On R20 the
+  global-route estimate gave every SRAM's routed clock arrival within 24 ps,
+  so a tree stage that aims its taps and port branches on a global route is
+  the next step; it needs a new layout from the tree stage (record "Record
   loss, lookup hashes and scan enable", section Layout of the current flow).
 - The flow takes about 7 hours from an empty folder, more than a session
   leaves for it with the sign-off run.
