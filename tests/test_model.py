@@ -685,7 +685,7 @@ def test_consecutive_ids_are_placed(name):
 
 
 def test_linear_part_alone_overflows_on_consecutive_ids(monkeypatch):
-    # Without the product term the hashes are linear, and this set leaves 256 pairs for the stash.
+    # Without the product terms the hashes are linear, and this set leaves 256 pairs for the stash.
     def linear_only(way, key):
         return sum(hashes.parity(key & M[way][bit]) << bit for bit in range(8))
 
