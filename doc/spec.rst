@@ -116,7 +116,7 @@ key (interface note, Hash functions). A linear hash maps a range of
 consecutive IDs onto a few indices that the four ways share. A single product
 term spreads such ranges, but left the ways' indices less even over them than
 for random keys, so some ranges needed more than 48 stash entries. With the
-single-product masks of commit da34d18 the reference model leaves 57 pairs of
+single-product masks of commit 939ecaa the reference model leaves 57 pairs of
 requester IDs 0x4967 and 0x4968 on stream IDs 0xB5F03 to 0xB6102 for the
 stash, and the present masks place that set with 14. The second product term
 brings the ranges into line with random sets. The stash sizing run of commit
