@@ -167,7 +167,8 @@ that runs repeat.
 | `make own-checks` | clock report, scan shift simulation, latency and four-state check on the final netlist, cell mix and outline, bus plan |
 | `make picture` | the layout picture in runs/ from the routed database |
 | `make model` | the Murphi models (outside CI) |
-| `make test-model` | the Python tests: reference model, floorplan and bus plan checks' bad inputs |
+| `make test-model` | the Python tests: reference model, the committed lookup cases against their generator, floorplan and bus plan checks' bad inputs |
+| `python3 model/stash_sizing.py --sets 2000 --jobs 8` | the stash sizing run of the lookup hashes (outside CI, about 4 minutes on 8 jobs) |
 | `make xcheck` | the four-state reset check on the RTL |
 
 `signoff run signoff/tdi_lock.toml -D flow=FOLDER` judges the final database,
