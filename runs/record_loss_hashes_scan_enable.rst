@@ -432,9 +432,10 @@ Synthesized cells        68,667 (R18)          69,126
 Placement setup / hold   +22.8 / -2.2 ps (R18) +23.5 / -2.2 ps
 Tree setup / hold        +7.0 / +4.9 ps        -75.7 / +4.0 ps
 Global route             -0.6 / -17.4 ps       -44.0 / +1.9 ps
-Detailed route           0 markers, 39 min     running
-Routed and extracted     +6.7 / -5.2 ps        -
-ECO round 1              +1.8 / +5.1 ps        -
+Detailed route           0 markers, 39 min     0 markers, 40 min
+Routed and extracted     +6.7 / -5.2 ps        -11.0 / -38.6 ps
+ECO round 1              +1.8 / +5.1 ps        -7.9 / +1.2 ps
+ECO round 2              -21.4 / +2.1 ps       running
 ======================== ===================== =====================
 
 R21's tree stage ends 75.7 ps short on ``configuration.control_8[0]`` to the
@@ -447,7 +448,15 @@ endpoints short, on the path from ``status_ready`` to the status queue's
 shared count, whose last gate (an AOI21x1 into 16.3 fF) gives 175 ps of
 slew; on R20 the same path had +7.1 ps. The make run went on into detailed
 routing, since the ECO rounds repair such paths on extracted wires (R18
-went from -18.8 ps routed to -6.5 ps in three rounds).
+went from -18.8 ps routed to -6.5 ps in three rounds). Routed and extracted,
+R21 read -11.0 ps of setup and -38.6 ps of hold at FF, and its first ECO
+round brought them to -7.9 and +1.2 ps.
+
+R20's second round gave 44 slow clock sinks 4 buffers and 3 early port
+registers one, and its routing then read -21.4 ps of setup (TNS -240.7 ps),
+against +1.8 ps before. R18's rounds swung the same way (-12.3, -5.4, -6.5,
+-15.4 ps) before the Vt step closed them. R20 was stopped in round 3, so
+that R21 had the machine to itself.
 
 R20's routed and extracted database gives the clock report on
 ``8_route.spef``:

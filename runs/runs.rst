@@ -100,7 +100,7 @@ R19   939ecaa   4dfb289   ECO round 4 -47.3      -64       -2.3       0        0
 T18   939ecaa   f686033   Vt step     +5.5       0         +5.4       0        0     8,451
 T19   939ecaa   e20f916   clock tree  +7.0       0         +4.9       -        -     8,451
 T20   939ecaa   76aa923   Vt step     +6.5       0         +5.4       0        0     8,451
-R20   939ecaa   72c28ac   ECO round 1 +1.8       0         +5.1       0        0     8,451
+R20   939ecaa   72c28ac   ECO round 2 -21.4      -240.7    +2.1       0        0     8,451
 R21   8de5b2e   8de5b2e   global rt.  -44.0      -86.5     +1.9       0        -     8,523
 T21   8de5b2e   work tree clock tree  +19.4      0         +5.4       -        -     8,523
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
@@ -280,9 +280,9 @@ T21   8de5b2e   work tree clock tree  +19.4      0         +5.4       -        -
   of the current flow): ``make signoff`` of 72c28ac with its stages up to
   placement taken from R18 (equal stamps), and of 8de5b2e from an empty
   folder. Each row gives the last stage that had ended when these records
-  were written; both runs were still going. R20's slack is its first ECO
-  round's own extraction, R21's the global route stage's estimate. R21's
-  area is measured as R16's.
+  were written. R20 was stopped in ECO round 3 to leave the machine to R21.
+  R20's slack is its second ECO round's own extraction, R21's the last
+  stage's own figure. R21's area is measured as R16's.
 - T21 (same record): R21's tree stage with three repeaters on the wire from
   the clock port buffer to the tree's root, in a work clone. Slack is the
   stage's own estimate; judged by the clock report on global-route

@@ -106,13 +106,15 @@ Open:
   signoff` from an empty build folder of commit 8de5b2e, whose RTL and flow
   scripts the current commit keeps (later commits change the testbench,
   tests and documents). When this was
-  written it was in detailed routing, after a global route without overflow
-  at -44.0 ps of setup at SS (the `status_ready` path into the status
-  queue's shared count) and +1.9 ps of hold at FF. The four ECO rounds, the
-  Vt step and the sign-off run follow. R20, the same flow on the RTL before
-  the second hash product term (commit 72c28ac), had ended its first ECO
-  round at +1.8 ps of setup and +5.1 ps of hold. Neither has reached the
-  sign-off command, so the items of signoff/pending stand.
+  written it was in its ECO rounds: global route without overflow at
+  -44.0 ps of setup at SS (the `status_ready` path into the status queue's
+  shared count) and +1.9 ps of hold at FF, detailed routing without a
+  marker, -11.0 ps and -38.6 ps routed and extracted, and -7.9 ps and
+  +1.2 ps after the first ECO round. The other ECO rounds, the Vt step and
+  the sign-off run follow. R20, the same flow on the RTL before the second
+  hash product term (commit 72c28ac), was stopped in its third ECO round.
+  Neither has reached the sign-off command, so the items of signoff/pending
+  stand.
 - The committed views are R9's (signoff/pending); `make handoff` replaces
   them from the run that signs off, and release 1.0 waits for it.
 - The own clock report misses its targets on routed databases. On R20's
