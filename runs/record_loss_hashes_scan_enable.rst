@@ -435,7 +435,9 @@ Global route             -0.6 / -17.4 ps       -44.0 / +1.9 ps
 Detailed route           0 markers, 39 min     0 markers, 40 min
 Routed and extracted     +6.7 / -5.2 ps        -11.0 / -38.6 ps
 ECO round 1              +1.8 / +5.1 ps        -7.9 / +1.2 ps
-ECO round 2              -21.4 / +2.1 ps       running
+ECO round 2              -21.4 / +2.1 ps       -3.8 / -2.4 ps
+ECO round 3              stopped               +5.8 / -0.2 ps
+ECO round 4              -                     running
 ======================== ===================== =====================
 
 R21's tree stage ends 75.7 ps short on ``configuration.control_8[0]`` to the
@@ -449,8 +451,10 @@ shared count, whose last gate (an AOI21x1 into 16.3 fF) gives 175 ps of
 slew; on R20 the same path had +7.1 ps. The make run went on into detailed
 routing, since the ECO rounds repair such paths on extracted wires (R18
 went from -18.8 ps routed to -6.5 ps in three rounds). Routed and extracted,
-R21 read -11.0 ps of setup and -38.6 ps of hold at FF, and its first ECO
-round brought them to -7.9 and +1.2 ps.
+R21 read -11.0 ps of setup and -38.6 ps of hold at FF, and its first three
+ECO rounds brought them to -7.9 and +1.2 ps, -3.8 and -2.4 ps, and +5.8 and
+-0.2 ps. The hold left after round 3 is for the closing round and the Vt
+step.
 
 R20's second round gave 44 slow clock sinks 4 buffers and 3 early port
 registers one, and its routing then read -21.4 ps of setup (TNS -240.7 ps),

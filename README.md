@@ -109,8 +109,8 @@ Open:
   written it was in its ECO rounds: global route without overflow at
   -44.0 ps of setup at SS (the `status_ready` path into the status queue's
   shared count) and +1.9 ps of hold at FF, detailed routing without a
-  marker, -11.0 ps and -38.6 ps routed and extracted, and -7.9 ps and
-  +1.2 ps after the first ECO round. The other ECO rounds, the Vt step and
+  marker, -11.0 ps and -38.6 ps routed and extracted, and +5.8 ps and
+  -0.2 ps after the third ECO round. The closing round, the Vt step and
   the sign-off run follow. R20, the same flow on the RTL before the second
   hash product term (commit 72c28ac), was stopped in its third ECO round.
   Neither has reached the sign-off command, so the items of signoff/pending
