@@ -526,6 +526,18 @@ route inside the tree stage would therefore land near their targets after
 routing. That change, with or without T21's repeaters, needs a new layout
 from the tree stage and has not been made.
 
+Trial T22 tried it on T21's script: after the two passes on the placement
+estimate, the tree stage routed the design globally, chose the taps a third
+time on global-route parasitics, and moved the port register branches with
+the changed nets routed incrementally. The stage's own global route put the
+register mean at 313.6 ps at FF against 245.4 on the placement estimate, and
+its taps at 39 to 106 ps of advance. The stage's repairs then ran on the
+placement estimate as before and ended at -67.8 ps of setup. Read on a fresh
+global route, T22's tree database was worse than T21's on every clock figure
+(register mean 329.7 ps at FF and 496.4 ps at SS, SRAM advance 17.5 to
+109.1 ps, 640 port registers outside 30 ps), so the stage's moves and
+repairs must work on one estimate throughout. T22 was not adopted.
+
 Earlier floorplan and placement figures
 ---------------------------------------
 

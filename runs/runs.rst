@@ -103,6 +103,7 @@ T20   939ecaa   76aa923   Vt step     +6.5       0         +5.4       0        0
 R20   939ecaa   72c28ac   ECO round 2 -21.4      -240.7    +2.1       0        0     8,451
 R21   8de5b2e   8de5b2e   ECO round 3 +5.8       0         -0.2       0        0     8,523
 T21   8de5b2e   work tree clock tree  +19.4      0         +5.4       -        -     8,523
+T22   8de5b2e   work tree clock tree  -67.8      -1,622.4  +4.0       -        -     8,523
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -286,7 +287,9 @@ T21   8de5b2e   work tree clock tree  +19.4      0         +5.4       -        -
 - T21 (same record): R21's tree stage with three repeaters on the wire from
   the clock port buffer to the tree's root, in a work clone. Slack is the
   stage's own estimate; judged by the clock report on global-route
-  parasitics and not adopted.
+  parasitics and not adopted. T22 (same record) added to T21 a third choice
+  of the SRAM taps and the port branch moves on a global route inside the
+  tree stage; judged the same way and not adopted.
 - TG1 ("Estimate against extraction"): the global route stage's commands
   on R9's tree database in a work session, with two repair passes on the
   final routes, then detailed routing and extraction without fill and

@@ -126,9 +126,11 @@ Open:
   T21 split it with repeaters and met the FF insertion on a global-route
   estimate, but not the SS insertion or the SRAM advance. On R20 the
   global-route estimate gave every SRAM's routed clock arrival within 24 ps,
-  so a tree stage that aims its taps and port branches on a global route is
-  the next step; it needs a new layout from the tree stage (record "Record
-  loss, lookup hashes and scan enable", section Layout of the current flow).
+  but trial T22, which aimed the taps and port branches on a global route
+  and repaired on the placement estimate as before, came out worse; a tree
+  stage that works on one estimate throughout is the next step, and it needs
+  a new layout from the tree stage (record "Record loss, lookup hashes and
+  scan enable", section Layout of the current flow).
 - The flow takes about 7 hours from an empty folder, more than a session
   leaves for it with the sign-off run.
 - Repeated code: flow/size_by_unit.tcl repeats the synthesis steps of
