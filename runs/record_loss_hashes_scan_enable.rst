@@ -437,7 +437,8 @@ Routed and extracted     +6.7 / -5.2 ps        -11.0 / -38.6 ps
 ECO round 1              +1.8 / +5.1 ps        -7.9 / +1.2 ps
 ECO round 2              -21.4 / +2.1 ps       -3.8 / -2.4 ps
 ECO round 3              stopped               +5.8 / -0.2 ps
-ECO round 4              -                     running
+ECO round 4              -                     +5.8 / +2.0 ps
+Vt step                  -                     +6.6 / +4.7 ps
 ======================== ===================== =====================
 
 R21's tree stage ends 75.7 ps short on ``configuration.control_8[0]`` to the
@@ -453,8 +454,10 @@ routing, since the ECO rounds repair such paths on extracted wires (R18
 went from -18.8 ps routed to -6.5 ps in three rounds). Routed and extracted,
 R21 read -11.0 ps of setup and -38.6 ps of hold at FF, and its first three
 ECO rounds brought them to -7.9 and +1.2 ps, -3.8 and -2.4 ps, and +5.8 and
--0.2 ps. The hold left after round 3 is for the closing round and the Vt
-step.
+-0.2 ps. The closing round took 15 late port registers back and the Vt
+step gave 12 drivers of slow loads their SLVT twins, which left +6.6 ps of
+setup at SS and +4.7 ps of hold at FF with no slew or capacitance
+violation.
 
 R20's second round gave 44 slow clock sinks 4 buffers and 3 early port
 registers one, and its routing then read -21.4 ps of setup (TNS -240.7 ps),

@@ -101,7 +101,7 @@ T18   939ecaa   f686033   Vt step     +5.5       0         +5.4       0        0
 T19   939ecaa   e20f916   clock tree  +7.0       0         +4.9       -        -     8,451
 T20   939ecaa   76aa923   Vt step     +6.5       0         +5.4       0        0     8,451
 R20   939ecaa   72c28ac   ECO round 2 -21.4      -240.7    +2.1       0        0     8,451
-R21   8de5b2e   8de5b2e   ECO round 3 +5.8       0         -0.2       0        0     8,523
+R21   8de5b2e   8de5b2e   Vt step     +6.6       0         +4.7       0        0     8,523
 T21   8de5b2e   work tree clock tree  +19.4      0         +5.4       -        -     8,523
 T22   8de5b2e   work tree clock tree  -67.8      -1,622.4  +4.0       -        -     8,523
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================

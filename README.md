@@ -109,9 +109,10 @@ Open:
   written it was in its ECO rounds: global route without overflow at
   -44.0 ps of setup at SS (the `status_ready` path into the status queue's
   shared count) and +1.9 ps of hold at FF, detailed routing without a
-  marker, -11.0 ps and -38.6 ps routed and extracted, and +5.8 ps and
-  -0.2 ps after the third ECO round. The closing round, the Vt step and
-  the sign-off run follow. R20, the same flow on the RTL before the second
+  marker, -11.0 ps and -38.6 ps routed and extracted, and +6.6 ps and
+  +4.7 ps after the four ECO rounds and the Vt step, with no slew or
+  capacitance violation (the Vt step's own figures). The final stage, the
+  views and the sign-off run follow. R20, the same flow on the RTL before the second
   hash product term (commit 72c28ac), was stopped in its third ECO round.
   Neither has reached the sign-off command, so the items of signoff/pending
   stand.
