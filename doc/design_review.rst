@@ -218,4 +218,4 @@ Cases found on the laid-out design
      - medium
      - ``scan_en`` was held by case analysis in both modes, so no mode checked its fall before a capture edge or its rise after it, on the scan enables of 13,033 flops and the test enables of every clock gate.
      - The shift mode leaves ``scan_en`` free at its port budget of 40%.
-     - Trial on the clock tree database of run R16 (placement estimate): hold from ``scan_en`` -30.2 ps at SS and -26.4 ps at FF before the cells, +101.1 and +42.6 ps after. Sign-off timing of trial T18 on routed wires (E28): setup and hold pass in the shift mode, but the two delay nets had no parasitics there, since they carried their cells' names; renamed in commit e006f9d, not run again.
+     - Trial on the clock tree database of run R16 (placement estimate): hold from ``scan_en`` -30.2 ps at SS and -26.4 ps at FF before the cells, +101.1 and +42.6 ps after. Sign-off timing of trial T18 on routed wires (E28): setup and hold pass in the shift mode, but the two delay nets had no parasitics there, since they carried their cells' names; renamed in commit e006f9d. Sign-off run E30 on R21: the nets read back whole, and hold in the shift mode misses by 32.1 ps at FF and 9.1 ps at TT on 19 and 7 scan enables of the stash, listed in signoff/pending.

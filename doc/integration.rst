@@ -13,6 +13,13 @@ sign-off run E27. Most are taken from their reports, and the rest we measured
 on R9's final database and its SPEF, as each paragraph says. Figures that
 rest on the typical-only SRAM model are marked as estimates.
 
+The committed views in ``views/`` come from run R21, the layout of the
+current RTL, which is not signed off (sign-off run E30). Its outline, pins
+and supply straps are those of R9, since the floorplan keeps the frozen
+outline, but its clock figures differ: the register mean is 326.1 ps at FF
+and 481.9 ps at SS on its final database. The figures below are measured
+again on the run that signs off.
+
 Outline and pins
 ----------------
 

@@ -459,6 +459,48 @@ step gave 12 drivers of slow loads their SLVT twins, which left +6.6 ps of
 setup at SS and +4.7 ps of hold at FF with no slew or capacitance
 violation.
 
+R21's final stage, GDS and views followed, and its sign-off step was
+started again in its folder with the commits after 8de5b2e fast-forwarded
+(testbench, tests and documents; the synthesis stamp renewed for the bench's
+new case in design.json, which the synthesized netlist does not read, as the
+CI run of 52f98df showed), the views handed off and the tdi_lock rows of
+signoff/pending taken out. E30 is that ``signoff run --record`` (8 jobs,
+1,581 s)::
+
+  FAIL  slack        40 of 42 items passed, 475 s
+        fail hold/shift/TT: -0.009149 ns (at least 0), scan_en to stash.entry_stream[361]$_DFF_P_/SE; 7 of 40962 endpoints miss
+        fail hold/shift/FF: -0.032066 ns (at least 0), scan_en to stash.entry_stream[361]$_DFF_P_/SE; 19 of 40962 endpoints miss
+  FAIL  clocks       5 of 10 items passed, 1579 s
+        fail port_skew/func/SS/clk: 0.08177 ns (at most 0.05), stash.entry_stream[161]$_DFF_P_/CLK at 0.5637, mean 0.4819; 6 of 1431 port registers over
+        fail slew/func/TT: 69.886 ps (at most 60), range.gen_slot[0].range_slot.read_select_4$_DFF_P_/CLK; 16 of 13035 pins over
+  SIGNOFF FAIL tdi_lock (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, levels, faults, record
+
+Every other group passed, among them gatesim, equivalence, RTL match,
+structure, crossings, parasitics and electrical (which failed on T18 for the
+net names and the clock port's slew), DRC, LVS, routing, power (125.0 mW at
+TT, an estimate) and IR drop. The own checks beside it passed except the
+clock report: scan shift simulation (8 chains of 1,629 to 1,630 flops, no
+bit lost), netlist latency (9 cycles), four-state check, cell mix (548 SLVT
+of 84,283 cells), bus plan (46 of 46), abstract check and model check (0 of
+5,709 arcs off at SS and FF). The clock report on the final database:
+
+======================== ============ ============ ============
+Figure                   FF           SS           Target
+======================== ============ ============ ============
+Mean insertion           326.1 ps     481.9 ps     300, 480
+SRAM advance             64.1 to      113.1 to     45 to 90 at
+                         141.2 ps     187.2 ps     FF
+Worst port register      +58.8 ps     +50.8 ps     within 30
+======================== ============ ============ ============
+
+The three sign-off misses are for the ECO on R21's routed database. The
+shift-mode hold comes from ``scan_en``, which no repair of the flow times
+in that mode; R21's tree stage had already ended its hold pass at -46.3 ps
+on the same scan enables, and the two delay cells of ECO round 1 were sized
+on R16. The port registers late at SS hang below leaf buffers that the
+closing round found (15) but did not move. The renewed runs/signoff.csv of
+E30 was not committed, since E30 did not pass.
+
 R20's second round gave 44 slow clock sinks 4 buffers and 3 early port
 registers one, and its routing then read -21.4 ps of setup (TNS -240.7 ps),
 against +1.8 ps before. R18's rounds swung the same way (-12.3, -5.4, -6.5,

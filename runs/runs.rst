@@ -101,7 +101,7 @@ T18   939ecaa   f686033   Vt step     +5.5       0         +5.4       0        0
 T19   939ecaa   e20f916   clock tree  +7.0       0         +4.9       -        -     8,451
 T20   939ecaa   76aa923   Vt step     +6.5       0         +5.4       0        0     8,451
 R20   939ecaa   72c28ac   ECO round 2 -21.4      -240.7    +2.1       0        0     8,451
-R21   8de5b2e   8de5b2e   Vt step     +6.6       0         +4.7       0        0     8,523
+R21   8de5b2e   8de5b2e   sign-off    +6.6       0         -32.1      0        0     8,523
 T21   8de5b2e   work tree clock tree  +19.4      0         +5.4       -        -     8,523
 T22   8de5b2e   work tree clock tree  -67.8      -1,622.4  +4.0       -        -     8,523
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
@@ -282,8 +282,11 @@ T22   8de5b2e   work tree clock tree  -67.8      -1,622.4  +4.0       -        -
   placement taken from R18 (equal stamps), and of 8de5b2e from an empty
   folder. Each row gives the last stage that had ended when these records
   were written. R20 was stopped in ECO round 3 to leave the machine to R21.
-  R20's slack is its second ECO round's own extraction, R21's the last
-  stage's own figure. R21's area is measured as R16's.
+  R20's slack is its second ECO round's own extraction, R21's the sign-off
+  command's (E30, ``signoff run --record`` on R21 with its views handed
+  off: SIGNOFF FAIL, 26 groups passed, slack failed on shift-mode hold from
+  ``scan_en`` at TT and FF, clocks on port skew and clock pin slew at TT).
+  R21's area is measured as R16's.
 - T21 (same record): R21's tree stage with three repeaters on the wire from
   the clock port buffer to the tree's root, in a work clone. Slack is the
   stage's own estimate; judged by the clock report on global-route

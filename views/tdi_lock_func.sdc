@@ -34,8 +34,8 @@ set_timing_derate -late 1.10 -cell_check $srams
 # arrival is added to a -max input delay and taken from a -max output delay, its early arrival likewise
 # for -min. With clk driven as above, in ps after the clock edge:
 #   corner  mean    register nearest the mean, early to late
-#   SS      441.4   req_out_data[213]$_DFF_P_, 408.6 to 474.3
-#   FF      285.5   req_out_data[507]$_DFF_P_, 265.1 to 305.9
+#   SS      481.9   configuration.header_1[94]$_DFF_P_, 446.2 to 517.6
+#   FF      326.1   data_1[376]$_DFF_P_, 303.1 to 349.1
 # The timing models measure every arc from the clk pin with this delay inside, so a top that times the
 # block through them must not add it again, and the figures are not set as clock latency.
 

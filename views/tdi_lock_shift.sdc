@@ -7,8 +7,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 set_propagated_clock [get_clocks clk]
 
 # MODE
-# Hold scan_en high so that every flop shifts through its scan input and every clock gate stays open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its fall before a capture edge and its rise after it are timed at the shift
+# clock with the port budget below, on every scan enable and clock gate test enable.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -34,8 +34,8 @@ set_timing_derate -late 1.10 -cell_check $srams
 # arrival is added to a -max input delay and taken from a -max output delay, its early arrival likewise
 # for -min. With clk driven as above, in ps after the clock edge:
 #   corner  mean    register nearest the mean, early to late
-#   SS      441.4   req_out_data[213]$_DFF_P_, 408.6 to 474.3
-#   FF      285.5   req_out_data[507]$_DFF_P_, 265.1 to 305.9
+#   SS      481.9   configuration.header_1[94]$_DFF_P_, 446.2 to 517.6
+#   FF      326.1   data_1[376]$_DFF_P_, 303.1 to 349.1
 # The timing models measure every arc from the clk pin with this delay inside, so a top that times the
 # block through them must not add it again, and the figures are not set as clock latency.
 

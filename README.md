@@ -10,10 +10,10 @@ dropped with a rejection record and a credit returned to the link. It is one
 flat ASAP7 block at 1.0 GHz with 22 SRAM macros, and the die carries four
 instances of it.
 
-![Routed tdi_lock, run R9](runs/layout.png)
+![Routed tdi_lock, run R21](runs/layout.png)
 
-The picture is the routed database of run R9 (commit 075d533), drawn by
-`make picture`. The SRAMs are outlined and named by role: the four lookup
+The picture is the final database of run R21 (commit 8de5b2e's RTL and
+flow), drawn by flow/picture.tcl as `make picture` runs it. The SRAMs are outlined and named by role: the four lookup
 ways and the context and stream tables at the west end of the two macro
 bands, and the 16 range slots along them. The central channel runs between
 the bands, and the bus plan sections are ruled above the die with their
@@ -105,23 +105,28 @@ Open:
 - The current commit is not signed off. Its layout is run R21, `make
   signoff` from an empty build folder of commit 8de5b2e, whose RTL and flow
   scripts the current commit keeps (later commits change the testbench,
-  tests and documents). When this was
-  written it was in its ECO rounds: global route without overflow at
-  -44.0 ps of setup at SS (the `status_ready` path into the status queue's
-  shared count) and +1.9 ps of hold at FF, detailed routing without a
-  marker, -11.0 ps and -38.6 ps routed and extracted, and +6.6 ps and
-  +4.7 ps after the four ECO rounds and the Vt step, with no slew or
-  capacitance violation (the Vt step's own figures). The final stage, the
-  views and the sign-off run follow. R20, the same flow on the RTL before the second
-  hash product term (commit 72c28ac), was stopped in its third ECO round.
-  Neither has reached the sign-off command, so the items of signoff/pending
-  stand.
-- The committed views are R9's (signoff/pending); `make handoff` replaces
-  them from the run that signs off, and release 1.0 waits for it.
-- The own clock report misses its targets on routed databases. On R20's
-  routed database the register mean is 335.2 ps at FF and 494.2 ps at SS
-  (at most 300 and 480), and the SRAM advance 56.4 to 163.9 ps at FF (45 to
-  90). The tree is balanced on the placement estimate, which reads the bare
+  tests and documents). R21 routed without a marker and ended its four ECO
+  rounds and Vt step at +6.6 ps of setup at SS and +4.7 ps of hold at FF.
+  The sign-off command on it (E30, `--record`, with R21's views handed off)
+  gave SIGNOFF FAIL with 26 groups passed and two failed:
+  - slack: hold in the shift mode, -32.1 ps at FF and -9.1 ps at TT from
+    `scan_en` to the stash's scan enables (19 and 7 endpoints), which the
+    ECO's two delay cells behind the pin do not cover on R21;
+  - clocks: port skew, `stash.entry_stream[161]` 81.8 ps after the mean of
+    the port registers at SS (at most 50; the closing round found 15 late
+    port registers and moved none), and clock pin slew 69.9 ps at TT on 16
+    pins (at most 60).
+  Every own check passed on R21 except the clock report (scan shift
+  simulation, netlist latency of 9 cycles, four-state check, cell mix with
+  0.65% SLVT, bus plan, abstract check, and the model check with 0 of 5,709
+  arcs off). These misses stand in signoff/pending and are ECO work on R21's
+  routed database.
+- The committed views are R21's, handed off for E30, which did not sign
+  off; release 1.0 waits for a run that does.
+- The own clock report misses its targets on routed databases. On R21's
+  final database the register mean is 326.1 ps at FF and 481.9 ps at SS
+  (at most 300 and 480), the SRAM advance 64.1 to 141.2 ps at FF (45 to
+  90) and `status_queue.next_pointer[4]` 58.8 ps late at FF (within 30). The tree is balanced on the placement estimate, which reads the bare
   wire from the clock port buffer to the tree's root at the die centre about
   60 ps fast at FF, and only part of the tree hangs below that wire. Trial
   T21 split it with repeaters and met the FF insertion on a global-route
