@@ -126,8 +126,9 @@ Open:
 - The own clock report misses its targets on routed databases. On R21's
   final database the register mean is 326.1 ps at FF and 481.9 ps at SS
   (at most 300 and 480), the SRAM advance 64.1 to 141.2 ps at FF (45 to
-  90) and `status_queue.next_pointer[4]` 58.8 ps late at FF (within 30). The tree is balanced on the placement estimate, which reads the bare
-  wire from the clock port buffer to the tree's root at the die centre about
+  90) and `status_queue.next_pointer[4]` 58.8 ps late at FF (within 30).
+  The tree is balanced on the placement estimate, which reads the bare wire
+  from the clock port buffer to the tree's root at the die centre about
   60 ps fast at FF, and only part of the tree hangs below that wire. Trial
   T21 split it with repeaters and met the FF insertion on a global-route
   estimate, but not the SS insertion or the SRAM advance. On R20 the
@@ -137,8 +138,8 @@ Open:
   stage that works on one estimate throughout is the next step, and it needs
   a new layout from the tree stage (record "Record loss, lookup hashes and
   scan enable", section Layout of the current flow).
-- The flow takes about 7 hours from an empty folder, more than a session
-  leaves for it with the sign-off run.
+- The flow is long: R21 took 5 hours 20 minutes from an empty folder to
+  the views, beside other runs, and the sign-off command 26 minutes more.
 - Repeated code: flow/size_by_unit.tcl repeats the synthesis steps of
   flow/synth.tcl, and flow/picture.tcl the floorplan queries of
   flow/stations.tcl.
@@ -173,7 +174,7 @@ that runs repeat.
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn scan place cts groute route eco final gds` | flow stages, each saving a checkpoint in `build/flow` |
 | `make views` | the hand-off views in `build/flow/views` |
-| `make signoff` | the whole flow to GDS and the views, then the own checks beside the full `signoff run` (about 7 hours from a clean folder at R18's stage times, an estimate, since no clean run of the current flow has finished); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in the same run, and `SIGNOFF_JOBS` sets the command's jobs |
+| `make signoff` | the whole flow to GDS and the views, then the own checks beside the full `signoff run` (R21: 5 hours 20 minutes from an empty folder to the views beside other runs, then 26 minutes for the sign-off command at 8 jobs); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in the same run, and `SIGNOFF_JOBS` sets the command's jobs |
 | `make own-checks` | clock report, scan shift simulation, latency and four-state check on the final netlist, cell mix and outline, bus plan |
 | `make picture` | the layout picture in runs/ from the routed database |
 | `make model` | the Murphi models (outside CI) |
