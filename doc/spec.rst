@@ -112,27 +112,9 @@ writing its new copy before it removes the old one. Hits that disagree are
 rejected.
 
 Each index bit of a way is a linear term and two products of parities of the
-key (interface note, Hash functions). A linear hash maps a range of
-consecutive IDs onto a few indices that the four ways share. A single product
-term spreads such ranges, but left the ways' indices less even over them than
-for random keys, so some ranges needed more than 48 stash entries. With the
-single-product masks of commit 939ecaa the reference model leaves 57 pairs of
-requester IDs 0x4967 and 0x4968 on stream IDs 0xB5F03 to 0xB6102 for the
-stash, and the present masks place that set with 14. The second product term
-brings the ranges into line with random sets. The stash sizing run of commit
-8de5b2e, with 2,000 sets a shape, placed random sets and ranges of
-consecutive requester IDs on consecutive stream IDs for each of the 11 splits
-of the 1,024 pairs, half of them aligned:
-
-============================== ========= ============
-Stash entries used             Worst     Mean
-============================== ========= ============
-random sets                    36        21.3
-ranges, over the 11 splits     38        19.5 to 20.7
-============================== ========= ============
-
-No set of the run used 40 entries or more, and the worst set leaves 10 of the
-48 entries free.
+key, so that ranges of consecutive IDs, which a linear hash maps onto a few
+indices that the four ways share, are placed like random sets (interface note,
+Hash functions, with the stash sizing figures).
 
 Lock state and drain
 --------------------
