@@ -18,7 +18,7 @@ SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 run_openroad = @mkdir -p $(LOGS); echo "openroad $(2)"; \
   $(OPENROAD) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: synth floorplan pdn scan place cts groute route eco final gds views handoff model-check abstract-check clock-report \
+.PHONY: synth floorplan pdn scan place cts groute route eco eco-signoff final gds views handoff model-check abstract-check clock-report \
   hashes picture early ci ci-flow bench model test-model xcheck scan-sim gate-latency gate-xcheck cell-mix bus-plan \
   own-checks size-report signoff FORCE
 .DELETE_ON_ERROR:
@@ -39,7 +39,8 @@ GROUTE_INPUTS := flow/setup.tcl flow/groute.tcl $(CONSTRAINTS) $(FLOW)/6_cts.odb
 ROUTE_INPUTS := flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(FLOW)/7_groute.odb
 ECO_INPUTS := flow/setup.tcl flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(FLOW)/8_route.odb
 ECO_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_4.odb
-FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco.odb
+ECO_SIGNOFF_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_signoff.tcl $(CONSTRAINTS) $(FLOW)/9_eco.odb
+FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco_signoff.odb
 GDS_INPUTS := flow/gds.sh $(FLOW)/final.odb
 
 # STAMPS
@@ -73,6 +74,9 @@ $(STAMPS)/eco.sha: $(ECO_INPUTS) FORCE
 $(STAMPS)/eco_vt.sha: $(ECO_VT_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(ECO_VT_INPUTS) $(SETTINGS)
 
+$(STAMPS)/eco_signoff.sha: $(ECO_SIGNOFF_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(ECO_SIGNOFF_INPUTS) $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
+
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS) $(SETTINGS)
 
@@ -89,6 +93,7 @@ cts: $(FLOW)/6_cts.odb
 groute: $(FLOW)/7_groute.odb
 route: $(FLOW)/8_route.odb
 eco: $(FLOW)/9_eco.odb
+eco-signoff: $(FLOW)/9_eco_signoff.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -134,6 +139,13 @@ $(FLOW)/9_eco_4.odb: $(STAMPS)/eco.sha
 # every wire in place.
 $(FLOW)/9_eco.odb: $(STAMPS)/eco_vt.sha
 	$(call run_openroad,9_eco_vt,flow/eco_vt.tcl)
+
+# The sign-off ECO repairs what the sign-off command found on the Vt step's database (clock pins of port registers,
+# clock slew and scan enable hold) and routes the nets it changes, with the detailed router's threads.
+$(FLOW)/9_eco_signoff.odb: $(STAMPS)/eco_signoff.sha
+	@mkdir -p $(LOGS); echo "openroad flow/eco_signoff.tcl, $(ROUTE_THREADS) threads"; \
+	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(LOGS)/9_eco_signoff.log flow/eco_signoff.tcl > /dev/null || { tail -n 30 $(LOGS)/9_eco_signoff.log; exit 1; }
 
 # The final stage also writes the netlist, DEF and SPEF beside the database.
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(STAMPS)/final.sha
@@ -184,8 +196,8 @@ clock-report: $(FLOW)/final.odb
 
 # Stage outputs by content, to compare two builds of one commit stage by stage.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 6_cts.odb 7_groute.odb 8_route.odb \
-  8_route.spef 9_eco_1.odb 9_eco_2.odb 9_eco_3.odb 9_eco_4.odb 9_eco.odb final.odb final.def final.v \
-  final.spef final.gds
+  8_route.spef 9_eco_1.odb 9_eco_2.odb 9_eco_3.odb 9_eco_4.odb 9_eco.odb 9_eco_signoff.odb 9_eco_signoff.spef \
+  final.odb final.def final.v final.spef final.gds
 
 # A SPEF's header carries the time it was written, so that line is left out of its hash.
 hashes:
