@@ -528,7 +528,9 @@ detailed_route -output_drc $reports_dir/eco_signoff_drc.rpt -drc_report_iter_ste
 stage_done detailed_route
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# The Vt step leaves RVT clock buffers, which need the RVT fillers beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose
 global_connect
 stage_done fill
