@@ -40,7 +40,8 @@ ROUTE_INPUTS := flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(FLOW)/7_groute.od
 ECO_INPUTS := flow/setup.tcl flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(FLOW)/8_route.odb
 ECO_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_4.odb
 ECO_SIGNOFF_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_signoff.tcl $(CONSTRAINTS) $(FLOW)/9_eco.odb
-FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco_signoff.odb
+SIGNOFF_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_signoff.odb
+FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco_signoff_vt.odb
 GDS_INPUTS := flow/gds.sh $(FLOW)/final.odb
 
 # STAMPS
@@ -77,6 +78,9 @@ $(STAMPS)/eco_vt.sha: $(ECO_VT_INPUTS) FORCE
 $(STAMPS)/eco_signoff.sha: $(ECO_SIGNOFF_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(ECO_SIGNOFF_INPUTS) $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
 
+$(STAMPS)/signoff_vt.sha: $(SIGNOFF_VT_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(SIGNOFF_VT_INPUTS) $(SETTINGS)
+
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS) $(SETTINGS)
 
@@ -93,7 +97,7 @@ cts: $(FLOW)/6_cts.odb
 groute: $(FLOW)/7_groute.odb
 route: $(FLOW)/8_route.odb
 eco: $(FLOW)/9_eco.odb
-eco-signoff: $(FLOW)/9_eco_signoff.odb
+eco-signoff: $(FLOW)/9_eco_signoff_vt.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -147,6 +151,12 @@ $(FLOW)/9_eco_signoff.odb: $(STAMPS)/eco_signoff.sha
 	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(LOGS)/9_eco_signoff.log flow/eco_signoff.tcl > /dev/null || { tail -n 30 $(LOGS)/9_eco_signoff.log; exit 1; }
 
+# The Vt step runs again on the sign-off ECO's routed wires, for what that routing leaves.
+$(FLOW)/9_eco_signoff_vt.odb: $(STAMPS)/signoff_vt.sha
+	@mkdir -p $(LOGS); echo "openroad flow/eco_vt.tcl, on the sign-off ECO"; \
+	VT_INPUT=9_eco_signoff VT_OUTPUT=9_eco_signoff_vt $(OPENROAD) -log $(LOGS)/9_eco_signoff_vt.log flow/eco_vt.tcl \
+	  > /dev/null || { tail -n 30 $(LOGS)/9_eco_signoff_vt.log; exit 1; }
+
 # The final stage also writes the netlist, DEF and SPEF beside the database.
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(STAMPS)/final.sha
 	$(call run_openroad,10_final,flow/final.tcl)
@@ -197,7 +207,7 @@ clock-report: $(FLOW)/final.odb
 # Stage outputs by content, to compare two builds of one commit stage by stage.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 6_cts.odb 7_groute.odb 8_route.odb \
   8_route.spef 9_eco_1.odb 9_eco_2.odb 9_eco_3.odb 9_eco_4.odb 9_eco.odb 9_eco_signoff.odb 9_eco_signoff.spef \
-  final.odb final.def final.v final.spef final.gds
+  9_eco_signoff_vt.odb final.odb final.def final.v final.spef final.gds
 
 # A SPEF's header carries the time it was written, so that line is left out of its hash.
 hashes:

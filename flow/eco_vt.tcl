@@ -4,9 +4,20 @@ source [file join [file dirname [info script]] rvt_buffers.tcl]
 # VT STEP
 # What the last round's routing leaves is repaired here by Vt twins alone. A twin has the same size and pins, so
 # no cell or wire moves and the extracted parasitics read here stay exact.
-read_checkpoint $build_dir/9_eco_4.odb
-read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
-read_parasitics $build_dir/9_eco_4.spef
+# The step runs twice, on the last ECO round and on the sign-off ECO, which VT_INPUT and VT_OUTPUT name.
+set vt_input 9_eco_4
+set vt_output 9_eco
+set vt_report eco_vt
+if {[info exists ::env(VT_INPUT)]} {
+  set vt_input $::env(VT_INPUT)
+  set vt_output $::env(VT_OUTPUT)
+  set vt_report $::env(VT_OUTPUT)
+}
+read_checkpoint $build_dir/$vt_input.odb
+if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_R] eq "NULL"} {
+  read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
+}
+read_parasitics $build_dir/$vt_input.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -372,8 +383,8 @@ set window_outside_after [llength [state_outside [window_state]]]
 
 set summary_after [timing_summary]
 
-write_db $build_dir/9_eco.odb
-file copy -force $build_dir/9_eco_4.spef $build_dir/9_eco.spef
+write_db $build_dir/$vt_output.odb
+file copy -force $build_dir/$vt_input.spef $build_dir/$vt_output.spef
 
 # REPORT
 proc report_entries {report heading entries line_format} {
@@ -383,7 +394,7 @@ proc report_entries {report heading entries line_format} {
   }
 }
 
-set report [open $reports_dir/eco_vt.txt w]
+set report [open $reports_dir/$vt_report.txt w]
 puts $report [format "%-22s %12s %12s" figure before after]
 foreach label {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps hold_tns_ff_ps max_slew_pins max_cap_pins} \
   before $summary_before after $summary_after {
