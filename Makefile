@@ -18,7 +18,7 @@ SIGNOFF := signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
 run_openroad = @mkdir -p $(LOGS); echo "openroad $(2)"; \
   $(OPENROAD) -log $(LOGS)/$(1).log $(2) > /dev/null || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
 
-.PHONY: synth floorplan pdn scan place cts groute route eco eco-signoff final gds views handoff model-check abstract-check clock-report \
+.PHONY: synth floorplan pdn scan place cts groute route eco eco-signoff eco-sram final gds views handoff model-check abstract-check clock-report \
   hashes picture early ci ci-flow bench model test-model xcheck scan-sim gate-latency gate-xcheck cell-mix bus-plan \
   own-checks size-report signoff FORCE
 .DELETE_ON_ERROR:
@@ -41,7 +41,9 @@ ECO_INPUTS := flow/setup.tcl flow/extract.tcl flow/eco.tcl $(CONSTRAINTS) $(FLOW
 ECO_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_4.odb
 ECO_SIGNOFF_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_signoff.tcl $(CONSTRAINTS) $(FLOW)/9_eco.odb
 SIGNOFF_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_signoff.odb
-FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco_signoff_vt.odb
+ECO_SRAM_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_routes.tcl flow/eco_sram.tcl $(CONSTRAINTS) \
+  $(FLOW)/9_eco_signoff_vt.odb
+FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco_sram.odb
 GDS_INPUTS := flow/gds.sh $(FLOW)/final.odb
 
 # STAMPS
@@ -81,6 +83,9 @@ $(STAMPS)/eco_signoff.sha: $(ECO_SIGNOFF_INPUTS) FORCE
 $(STAMPS)/signoff_vt.sha: $(SIGNOFF_VT_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(SIGNOFF_VT_INPUTS) $(SETTINGS)
 
+$(STAMPS)/eco_sram.sha: $(ECO_SRAM_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(ECO_SRAM_INPUTS) $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
+
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS) $(SETTINGS)
 
@@ -98,6 +103,7 @@ groute: $(FLOW)/7_groute.odb
 route: $(FLOW)/8_route.odb
 eco: $(FLOW)/9_eco.odb
 eco-signoff: $(FLOW)/9_eco_signoff_vt.odb
+eco-sram: $(FLOW)/9_eco_sram.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -157,6 +163,12 @@ $(FLOW)/9_eco_signoff_vt.odb: $(STAMPS)/signoff_vt.sha
 	VT_INPUT=9_eco_signoff VT_OUTPUT=9_eco_signoff_vt $(OPENROAD) -log $(LOGS)/9_eco_signoff_vt.log flow/eco_vt.tcl \
 	  > /dev/null || { tail -n 30 $(LOGS)/9_eco_signoff_vt.log; exit 1; }
 
+# The SRAM clock ECO gives SRAMs that lead the register mean by too much at FF delay cells ahead of their taps.
+$(FLOW)/9_eco_sram.odb: $(STAMPS)/eco_sram.sha
+	@mkdir -p $(LOGS); echo "openroad flow/eco_sram.tcl, $(ROUTE_THREADS) threads"; \
+	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	  -log $(LOGS)/9_eco_sram.log flow/eco_sram.tcl > /dev/null || { tail -n 30 $(LOGS)/9_eco_sram.log; exit 1; }
+
 # The final stage also writes the netlist, DEF and SPEF beside the database.
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(STAMPS)/final.sha
 	$(call run_openroad,10_final,flow/final.tcl)
@@ -207,7 +219,7 @@ clock-report: $(FLOW)/final.odb
 # Stage outputs by content, to compare two builds of one commit stage by stage.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 6_cts.odb 7_groute.odb 8_route.odb \
   8_route.spef 9_eco_1.odb 9_eco_2.odb 9_eco_3.odb 9_eco_4.odb 9_eco.odb 9_eco_signoff.odb 9_eco_signoff.spef \
-  9_eco_signoff_vt.odb final.odb final.def final.v final.spef final.gds
+  9_eco_signoff_vt.odb 9_eco_sram.odb 9_eco_sram.spef final.odb final.def final.v final.spef final.gds
 
 # A SPEF's header carries the time it was written, so that line is left out of its hash.
 hashes:
