@@ -77,8 +77,9 @@ proc open_eco_routes {} {
   set held_wires [hold_wires]
   pin_access
   restore_wires $held_wires
+  set access_before [access_signatures]
   global_route -start_incremental
-  return [access_signatures]
+  return $access_before
 }
 
 # After the edits: new and resized cells are legalized with every other cell locked, and the changed nets and
