@@ -8,17 +8,11 @@ transaction layer to the west and the accelerator fabric to the east. The
 behaviour at the ports is defined in the tdi_lock interface note, and the
 structure in the tdi_lock specification.
 
-Every figure comes from the signed-off run R9 (commit 075d533) and its
-sign-off run E27. Most are taken from their reports, and the rest we measured
-on R9's final database and its SPEF, as each paragraph says. Figures that
-rest on the typical-only SRAM model are marked as estimates.
-
-The committed views in ``views/`` come from run R21, the layout of the
-current RTL, which is not signed off (sign-off run E30). Its outline, pins
-and supply straps are those of R9, since the floorplan keeps the frozen
-outline, but its clock figures differ: the register mean is 326.1 ps at FF
-and 481.9 ps at SS on its final database. The figures below are measured
-again on the run that signs off.
+Every figure comes from run R22, the current layout, and its sign-off run
+E32. Most are taken from their reports, and the rest we measured on R22's
+final database, SPEF and GDS, as each paragraph says. Figures that rest on
+the typical-only SRAM model are marked as estimates. The committed views in
+``views/`` are those of R22.
 
 Outline and pins
 ----------------
@@ -26,13 +20,13 @@ Outline and pins
 ============================ ============================================ ===========================
 Figure                       Value                                        Source
 ============================ ============================================ ===========================
-Die                          298.35 x 119.34 um, 35,605.1 um2              R9 floorplan report
-Core                         294.03 x 115.02 um at (2.16, 2.16)             R9 floorplan report
-Macros                       22 SRAMs in a north and a south band           R9 database
-Signal pins                  750 on the west edge, 680 on the east edge     R9 database
-Pins on north and south      none                                           R9 database
-Supply pins                  13 VDD and 14 VSS stripes on M9                R9 database
-Placed cells                 82,611                                         E27
+Die                          298.35 x 119.34 um, 35,605.1 um2              R22 floorplan report
+Core                         294.03 x 115.02 um at (2.16, 2.16)             R22 floorplan report
+Macros                       22 SRAMs in a north and a south band           R22 database
+Signal pins                  750 on the west edge, 680 on the east edge     R22 database
+Pins on north and south      none                                           R22 database
+Supply pins                  13 VDD and 14 VSS stripes on M9                R22 database
+Placed cells                 84,738                                         E32
 ============================ ============================================ ===========================
 
 Every signal pin lies on the die edge, 0.24 um deep, on M4 (0.024 um wide)
@@ -42,7 +36,7 @@ meets one pin every 0.154 um on the west edge and every 0.170 um on the east
 edge. On one layer the pitch is 0.288 to 0.336 um (M4) and 0.256 to 0.320 um
 (M6) on the west edge, and 0.32 to 0.38 um on the east edge.
 
-The pins are grouped as follows, from south to north (centres in um, R9
+The pins are grouped as follows, from south to north (centres in um, R22
 database):
 
 ================================ ================== =================================== ==================
@@ -72,19 +66,19 @@ Layers and pitches
 ~~~~~~~~~~~~~~~~~~
 
 Signals use M1 to M7, and M8 and M9 carry power only. The routing check of
-E27 found no net above M7.
+E32 found no net above M7.
 
 ===== ========== ========== ========================================= ===================
-Layer Direction  Pitch (um) Use in the block                          Signal wire, E27 (um)
+Layer Direction  Pitch (um) Use in the block                          Signal wire, E32 (um)
 ===== ========== ========== ========================================= ===================
 M1    vertical   0.036      cell pins, supply rails                   0
-M2    horizontal 0.036      signals, supply rails                     140,516
-M3    vertical   0.036      signals                                   221,248
-M4    horizontal 0.048      signals, pins, SRAM pins                  200,268
-M5    vertical   0.048      signals, straps 0.12 um, a pair every     89,450
+M2    horizontal 0.036      signals, supply rails                     141,550
+M3    vertical   0.036      signals                                   228,132
+M4    horizontal 0.048      signals, pins, SRAM pins                  207,521
+M5    vertical   0.048      signals, straps 0.12 um, a pair every     101,964
                             5.4 um
-M6    horizontal 0.064      signals, pins                             128,677
-M7    vertical   0.064      signals                                   12,807
+M6    horizontal 0.064      signals, pins                             136,470
+M7    vertical   0.064      signals                                   17,664
 M8    horizontal 0.080      straps 1.6 um, each net every 10.8 um     0
 M9    vertical   0.080      straps and supply pins 1.6 um, each net   0
                             every 21.6 um
@@ -107,22 +101,22 @@ and south edges, so the stripes of all four instances line up. MY and R180
 would put the link pins on the east edge.
 
 The north and south edges carry no pins, and the block needs no die net
-between two instances, so the instances can abut. We measured the R9 GDS
+between two instances, so the instances can abut. We measured the R22 GDS
 near those edges with KLayout:
 
 - cells, taps, wells and the M1 rails stay at least 2.138 um inside the
   outline;
-- wires and vias from M2 to M7 reach 0.085 um from the south edge and 0.193
-  um from the north edge, because the router also used the margin outside
-  the core;
+- wires and vias from M2 to M7 reach 0.043 um from the south edge (M3) and
+  0.129 um from the north edge (M5 and M7), because the router also used the
+  margin outside the core;
 - the M8 straps stay 4.06 um inside, and the M9 stripes 2.151 um.
 
-Two abutted instances therefore keep their wires at least 0.17 um apart (two
-south edges facing, one of them placed MX). That is wider than any spacing
-rule for M2 to M7 and their vias in the kit's technology LEF. We have not run
-the DRC deck on two abutted instances. A gap between the instances is never
-needed by the block and is the die's own choice, for example to pass its own
-nets from north to south.
+Two abutted instances therefore keep their wires at least 0.086 um apart
+(two south edges facing, one of them placed MX). That is wider than any
+spacing rule for M2 to M7 and their vias in the kit's technology LEF, the
+largest of which is 0.072 um. We have not run the DRC deck on two abutted
+instances. A gap between the instances is never needed by the block and is
+the die's own choice, for example to pass its own nets from north to south.
 
 Power
 -----
@@ -132,7 +126,7 @@ straps on M8 (1.6 um, each net every 10.8 um) and north-south straps on M9
 (1.6 um, each net every 21.6 um, the nets alternating every 10.8 um). The M9
 straps are the supply pins, and the abstract gives the M8 straps as pins too.
 The M9 straps run from 2.151 to 117.189 um in y at these x positions (left
-edge of a 1.6 um stripe, R9 database):
+edge of a 1.6 um stripe, R22 database):
 
 ===== ======= ================================================
 Net   Stripes x of the left edge (um)
@@ -145,16 +139,16 @@ The die grid must connect every stripe, either from the layer above or by
 M9 straps that continue the stripes at the same x. The abstract obstructs
 neither M8 nor M9, so such a strap meets no obstruction in the 2.151 um
 between the end of a stripe and the edge. The sign-off IR analysis of
-E27 is static and puts an ideal supply on each of the 27 stripes, so a stripe
+E32 is static and puts an ideal supply on each of the 27 stripes, so a stripe
 left open makes the figures below optimistic.
 
 The limit of 3% per rail covers the whole path from the die supply to the
-cells, and the block's own drop adds to the die's. E27 gives these drops,
+cells, and the block's own drop adds to the die's. E32 gives these drops,
 with the SRAMs at the specification's full-read powers (estimate). The
 percentages are of 0.70 V.
 
 ===== =============== ==================== ===========================
-Rail  Block drop, E27 Left for the die     Worst point in the block
+Rail  Block drop, E32 Left for the die     Worst point in the block
 ===== =============== ==================== ===========================
 VDD   1.60% (11.2 mV) 1.40% (9.8 mV)       range slot 0, (123.7, 106.4)
 VSS   1.35% (9.5 mV)  1.65% (11.5 mV)      range slot 0, (123.7, 106.0)
@@ -162,44 +156,53 @@ VSS   1.35% (9.5 mV)  1.65% (11.5 mV)      range slot 0, (123.7, 106.0)
 
 The die grid may therefore drop at most 9.8 mV on VDD and 11.5 mV on VSS at
 the stripes of every instance, with all four instances drawing current at
-once. E27 puts one instance at 123.9 mW at TT on the sustained workload
-(estimate), about 177 mA at 0.70 V, so the column draws about 0.71 A.
+once. E32 puts one instance at 125.0 mW at TT on the sustained workload
+(estimate), about 179 mA at 0.70 V, so the column draws about 0.71 A.
 
 Clock and port budgets
 ----------------------
 
 ``clk`` enters on the west edge on M4 at y = 54.06 um, between ``rst_n`` and
-``scan_en``. The pin drives 36.2 fF of wire to the root buffer at (156, 60)
-um and a delay buffer at (22, 54) um, 39.5 to 40.8 fF in all (R9, our
+``scan_en``. The pin drives only a port buffer (``BUFx16f_ASAP7_75t_L``) at
+(2.3, 52.7) um, through 0.50 fF of wire, 2.12 to 2.75 fF in all (R22, our
 ``report_net``). The constraints drive every input, ``clk`` included, from
-a ``BUFx4_ASAP7_75t_L``, and the tree was built and signed off with that
+a ``BUFx4_ASAP7_75t_L``, and the tree was built and timed with that
 driver. The die must drive ``clk`` at least as hard. The clock slew at the
-register pins is 50.6 ps at TT against a limit of 60 ps (E27).
+register pins is 49.5 ps at TT against a limit of 60 ps (E32).
 
-We measured the insertion delay with OpenSTA on R9's final database and
-SPEF, with the project's clock report, one corner a session (``FLOW_CORNERS``
-set to SS, then FF). Our figures equal R9's own report. Each arrival is
-taken midway between its early and late value, with 5% OCV.
+We measured the insertion delay with OpenSTA on R22's final database and
+SPEF, in the way of the project's clock report, one corner a session
+(``FLOW_CORNERS`` set to SS, then FF). Our figures equal R22's own clock
+report. Each arrival is taken midway between its early and late value, with
+5% OCV.
 
 =========================================== ================== ==================
 Figure (ps)                                 SS                 FF
 =========================================== ================== ==================
-Register mean                               441.4              285.5
-Registers, earliest to latest               375.0 to 502.5     229.5 to 324.7
-Register skew                               127.4              95.2
-Port registers (1,428) from the mean        -14.3 to +13.8     -14.2 to +13.0
-SRAM clock pins (estimate)                  305.2 to 347.1     198.1 to 230.0
-Any sink, earliest early and latest late    286.6 and 538.9    186.2 and 347.2
+Register mean                               446.9              289.5
+Registers, earliest to latest               383.8 to 564.8     245.7 to 383.2
+Register skew                               181.0              137.5
+Port registers (1,428) from the mean        -19.0 to +17.4     -7.3 to +13.3
+SRAM clock pins (estimate)                  274.7 to 342.5     169.4 to 232.7
+Any sink, earliest early and latest late    257.3 and 601.7    158.7 and 407.9
 =========================================== ================== ==================
 
 The earliest early arrival is at an SRAM clock pin at both corners, so it is
-an estimate as well. The mean at TT is 340.8 ps (E27). The sign-off command measures the port
-registers on its own count (1,427) and finds them within 14.3 ps of the mean
-at SS, 13.8 ps at TT and 14.2 ps at FF, against a limit of 50 ps (E27).
+an estimate as well. The mean at TT is 346.1 ps (E32). The sign-off command
+measures the port registers on its own count (1,431) and finds them within
+33.4 ps of the mean at SS, 28.6 ps at TT and 25.7 ps at FF, against a limit
+of 50 ps (E32). The worst of them is ``stash.entry_stream[161]`` at every
+corner.
+
+R22 is not yet signed off, because its own clock report puts the SRAM clock
+advance (the register mean less the SRAM arrival) at 56.7 to 120.1 ps at FF,
+outside the window of 45 to 90 ps (R22 clock report). The die sees the SRAM
+clock only through the timing models, and every figure here that depends on
+it is an estimate.
 
 The port budgets count from the mean arrival at the registers, not from the
 ``clk`` pin. The die should therefore balance ``clk`` as a sink whose own
-insertion delay is the register mean above, 441.4 ps at SS and 285.5 ps at
+insertion delay is the register mean above, 446.9 ps at SS and 289.5 ps at
 FF. The link's and the fabric's registers then see the same edge as the
 block's port registers, and the budgets below apply as written.
 
@@ -213,10 +216,9 @@ Ports                                                    Edge  Budget outside th
 ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``        west  400 ps                    0 ps
 ======================================================== ===== ========================= =====
 
-In shift every port has 40% of the 10 ns period instead. E27 meets every
-budget at every corner. The least output margins are +144.3
-ps of setup on ``req_out_data[225]`` at SS and +43.6 ps of hold on
-``scan_out[7]`` at FF.
+In shift every port has 40% of the 10 ns period instead. E32 meets every
+budget at every corner. The least output margins are +89.7 ps of setup on
+``req_out_valid`` at SS and +49.7 ps of hold on ``credit_out[0]`` at FF.
 
 Reset
 -----
@@ -225,7 +227,7 @@ Reset
 synchronizer and two register ranks that are replicated for each region.
 It must stay low for at least 4 cycles, and the clock must run during reset.
 Its path to the synchronizer is bounded to one period without clock latency,
-with +122.4 ps of recovery slack at SS (E27). Removal is not checked, since a
+with +122.5 ps of recovery slack at SS (E32). Removal is not checked, since a
 late release only moves the exit by the one cycle allowed below.
 
 Let cycle 0 be the cycle in which ``rst_n`` rises. The unit leaves reset in
@@ -274,44 +276,45 @@ clock gate has its test enable on ``scan_en``, so all gates are open in
 shift.
 
 ===== ============ ============================ ============================ ==============================
-Chain Flops, R9    ``scan_in`` pin              ``scan_out`` pin             First and last flop
+Chain Flops, R22   ``scan_in`` pin              ``scan_out`` pin             First and last flop
 ===== ============ ============================ ============================ ==============================
-0     1,629        M4, 6.40 um                  M6, 12.05 um                 ``configuration.word_1[14]``, ``data_1[160]``
-1     1,629        M6, 20.69 um                 M6, 26.51 um                 ``data_1[147]``, ``data_1[230]``
-2     1,629        M6, 35.15 um                 M6, 40.98 um                 ``data_1[225]``, ``data_1[239]``
-3     1,629        M6, 49.62 um                 M4, 55.31 um                 ``data_1[235]``, ``configuration.header_1[12]``
-4     1,629        M6, 64.08 um                 M4, 69.76 um                 ``configuration.header_1[13]``, ``configuration.header_1[65]``
-5     1,629        M4, 78.35 um                 M4, 84.20 um                 ``configuration.header_1[66]``, ``configuration.header_1[112]``
-6     1,629        M4, 92.80 um                 M4, 98.65 um                 ``configuration.header_1[113]``, ``data_1[330]``
-7     1,630        M4, 107.24 um                M6, 112.98 um                ``data_1[334]``, ``data_1[485]``
+0     1,629        M4, 6.40 um                  M6, 12.05 um                 ``configuration.word_1[25]``, ``data_1[141]``
+1     1,629        M6, 20.69 um                 M6, 26.51 um                 ``data_1[145]``, ``stash.entry_stream[125]``
+2     1,629        M6, 35.15 um                 M6, 40.98 um                 ``data_1[239]``, ``data_1[250]``
+3     1,629        M6, 49.62 um                 M4, 55.31 um                 ``stash.entry_stream[161]``, ``stash.entry_stream[361]``
+4     1,629        M6, 64.08 um                 M4, 69.76 um                 ``configuration.header_1[13]``, ``stash.entry_requester[141]``
+5     1,629        M4, 78.35 um                 M4, 84.20 um                 ``configuration.header_1[63]``, ``configuration.header_1[99]``
+6     1,629        M4, 92.80 um                 M4, 98.65 um                 ``configuration.header_1[102]``, ``data_1[306]``
+7     1,630        M4, 107.24 um                M6, 112.98 um                ``data_1[310]``, ``data_1[499]``
 ===== ============ ============================ ============================ ==============================
 
 Shift runs with ``scan_en`` high and ``clk`` at 100 MHz, and its own mode
-constraints hold ``scan_en`` at 1. E27 gives +5.434 ns of setup at SS in
-shift, and the hold slack of the function mode (+19.5 ps at SS, +4.7 ps at
-FF), since hold does not depend on the period. Our scan shift simulation of
-the final netlist (R9) shifted 6,584 cycles at 100 MHz with ``rst_n`` high
-and lost no bit in any chain. Capture is timed as the function mode, and no
-separate capture mode exists.
+constraints hold ``scan_en`` at 1. E32 gives +1.526 ns of setup at SS in
+shift, on a path from ``scan_en``, and the hold slack of the function mode
+(+25.1 ps at SS, +4.5 ps at FF), since hold does not depend on the period.
+Our scan shift simulation of the final netlist (R22) shifted 6,584 cycles at
+100 MHz with ``rst_n`` high and lost no bit in any chain. Capture is timed as
+the function mode, and no separate capture mode exists.
 
 Stations at the edges
 ---------------------
 
 The bus plan places the first register of each input and the last register
 of each output near its pins. These are the registers that the link and the
-fabric see, as placed in R9 (final database, distance from the die edge):
+fabric see, as placed in R22 (final database, distance of the cell centre
+from the die edge):
 
 ========================================= ======================================= ================
 Registers                                 Ports                                   From the edge
 ========================================= ======================================= ================
-rank 9                                    ``req_out_data``, ``req_out_valid``     3.1 to 9.2 um
-credit pin register                       ``credit_in``                           3.2 to 4.4 um
-retire registers                          ``retire_in``                           2.9 to 42.4 um
+rank 9                                    ``req_out_data``, ``req_out_valid``     3.0 to 9.2 um
+credit pin register                       ``credit_in``                           3.2 to 5.1 um
+retire registers                          ``retire_in``                           3.5 to 38.3 um
 rank 1 data registers                     ``req_in_data``                         2.9 to 9.0 um
-``ingress.captured``                      ``req_in_valid``                        55.0 um
-status queue head                         ``status_valid``, ``status_data``       54.4 to 106.3 um
-queue registers behind ``status_ready``   ``status_ready``                        54.4 to 112.6 um
-credit output register                    ``credit_out``                          2.9 to 6.0 um
+``ingress.captured``                      ``req_in_valid``                        55.5 um
+status queue head                         ``status_valid``, ``status_data``       60.4 to 94.4 um
+queue registers behind ``status_ready``   ``status_ready``                        60.4 to 106.5 um
+credit output register                    ``credit_out``                          2.9 to 9.0 um
 ========================================= ======================================= ================
 
 Every output comes straight from a register. A request leaves on ``req_out``
@@ -319,10 +322,10 @@ Every output comes straight from a register. A request leaves on ``req_out``
 ``retire_in``, and credits take 3 cycles from ``credit_in`` to
 ``credit_out``, through a sum station in the slot gap (170.0 to 179.1 um from
 the west edge). The status queue and its head may lie anywhere west of the
-slot gap, and the bus plan check holds them there. Three of the eight retire
+slot gap, and the bus plan check holds them there. Seven of the eight retire
 registers and ``ingress.captured`` lie further from their pins than the 10 um
 that the specification's budgets assume, and they still meet their budgets
-in E27.
+in E32.
 
 Hand-off views
 --------------
@@ -359,15 +362,15 @@ shift. These files source nothing. The clock is propagated, and the budgets
 are the specification's, as plain delays against ``clk``. Each file states
 the insertion delay of each corner in a comment, not as a clock latency. To
 count the budgets from the registers as sign-off does, the late arrival of
-the register nearest the mean (474.3 ps at SS, 305.9 ps at FF) is added to
+the register nearest the mean (480.8 ps at SS, 310.4 ps at FF) is added to
 each ``-max`` input delay and taken from each ``-max`` output delay, and the
-early arrival (408.6 ps, 265.1 ps) likewise for ``-min``. Without these the
-R9 netlist at SS shows a worst setup slack of -329.9 ps and a worst hold
-slack of -367.5 ps in the function mode (tdi_lock hand-off views, Hand-off
+early arrival (412.9 ps, 268.5 ps) likewise for ``-min``. Without these the
+R22 netlist at SS shows a worst setup slack of -391.0 ps and a worst hold
+slack of -368.2 ps in the function mode (tdi_lock hand-off views, Hand-off
 constraints).
 
 The SRAM arcs inside the block rest on the typical-only SRAM model with a 10%
 derate, so every figure of the models that passes through an SRAM is an
-estimate. We found no port path that passes through one. Every input ends at
-a register, or at a clock gate for ``req_in_valid``, and every output starts
-at a register.
+estimate. We found no port path in R22 that passes through one. Every input
+ends at a register, or at a clock gate for ``req_in_valid``, and every output
+starts at a register.

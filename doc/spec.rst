@@ -355,6 +355,51 @@ database, and every later stage reads their Liberty. The margins of the step
 cover the difference between our extraction and that of the sign-off
 command.
 
+Sign-off ECO
+~~~~~~~~~~~~
+
+The last stage before the final database corrects the clock figures that the
+sign-off command judges on the routed wires: registers on port paths within
+50 ps of the register mean at every corner, and at most 60 ps of slew at TT
+on register clock pins. It reads the Vt step's database with its extracted
+parasitics.
+
+- A port register more than 30 ps late is late mostly through one long
+  clock wire above it. Every net on its clock path whose wire to some load
+  takes more than 50 ps at FF gets a ``BUFx16f`` repeater that drives those
+  far loads, at their centre, or midway to a single far load. The driver
+  then sees one wire with one small load instead of a star of long wires.
+- A clock net whose register pins exceed 75 ps of slew at SS, about 55 ps
+  at TT, has its loads split in two at the widest gap along the longer side
+  of their box. The half farther from the driver gets a twin of the driver,
+  fed from the driver's own input, so the arrivals hardly move.
+- A repeater brings a whole branch forward, which costs setup on the paths
+  that the branch captures and hold on those it launches. The stage repairs
+  setup by size and Vt alone and hold with delay cells, both with 5 ps of
+  margin, on the placement estimate of the changed nets.
+
+New and resized cells are legalized with every other cell locked, and only
+the changed nets and those whose access points moved are routed again, as in
+the ECO rounds. In shift mode ``scan_en`` is timed against the clocks of the
+registers it reaches, so the repeaters that bring the late stash registers
+forward also give its hold its margin. The stage reports the function-mode
+hold of ``scan_en`` with the case analysis lifted, which is the shift mode's
+hold check, since hold does not depend on the period.
+
+The Vt step then runs a second time, on the sign-off ECO's routed wires, and
+its database is the final one.
+
+Six SRAM clocks still lead the register mean by 92 to 120 ps at FF, above
+the tree's 90 ps, because the tree stage aims the taps on the placement
+estimate (section Clock tree). The read paths of these
+SRAMs have more than 200 ps of setup to spare at SS and their write hold more
+than 120 ps at FF, so the miss costs no timing. flow/eco_sram.tcl (``make
+eco-sram``) gives each SRAM that leads by more than 85 ps delay cells
+(``HB4xp67``, about 30 ps each at FF) ahead of its tap, on the routed and
+extracted wires, so that the tap still drives the SRAM's clock wire. It
+stopped in detailed routing with a scan enable pin left without an access
+point (DRT-1231), and no stage of the flow reads its result.
+
 Scan
 ----
 

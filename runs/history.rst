@@ -10,6 +10,161 @@ R9 built the RTL of commit d128f02 and took 293 minutes without a stop.
 The lists below hold what was closed, what was left open and what is known
 to be weak up to R9, with the figures of the runs behind each item.
 
+Targets of R9
+-------------
+
+The README's table of the signed-off build at commit 075d533 (runs R9 and
+E27), kept here when the README moved to run R22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+     - Commit
+   * - Throughput
+     - 512 Gb/s
+     - 512 Gb/s
+     - E27
+     - 075d533
+   * - Latency, request in to request out
+     - exactly 9 cycles
+     - 9 on the RTL and on the final netlist
+     - E27, R9
+     - 075d533
+   * - Bench coverage
+     - 90% lines and branches
+     - 100% lines, 98.6% branches
+     - E27
+     - 075d533
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 30 of 30, 20 of 20 in control
+     - E27
+     - 075d533
+   * - Setup at SS, extracted
+     - met
+     - +7.7 ps
+     - E27
+     - 075d533
+   * - Hold at SS, TT and FF, extracted
+     - met
+     - +4.7 ps
+     - E27
+     - 075d533
+   * - Port registers (sign-off)
+     - within 50 ps of the clock mean
+     - 14.3 ps at worst over the corners (``drain.retire[6]`` at SS), 0 of 1,427 over
+     - E27
+     - 075d533
+   * - Clock pin slew (sign-off)
+     - at most 60 ps at TT
+     - 50.6 ps
+     - E27
+     - 075d533
+   * - Clock tree (own targets)
+     - SRAM advance 45 to 90 ps at FF, port registers within 30 ps
+     - SRAM advance 55.4 to 87.4 ps at FF (estimate), port registers -14.3 ps at SS and -14.2 ps at FF
+     - R9
+     - 075d533
+   * - Slew and capacitance
+     - Liberty and SDC limits
+     - pass
+     - E27
+     - 075d533
+   * - Cells
+     - 92,000 ceiling, about 68,000 planned (specification, size by unit)
+     - 67,839 synthesized, 82,611 placed
+     - E27
+     - 075d533
+   * - SLVT share
+     - at most 35%
+     - 0.32% of cells (266 of 82,611), 2 RVT clock buffers
+     - R9
+     - 075d533
+   * - Outline
+     - 2.5:1 at 56% start
+     - 298.35 x 119.34 um, 56.05% with scan flops, 61.99% routed
+     - R9, E27
+     - 075d533
+   * - Global route overflow
+     - none
+     - 0
+     - R9
+     - 075d533
+   * - Routing check
+     - no marker
+     - pass
+     - E27
+     - 075d533
+   * - Antennas
+     - none
+     - kit has no rules (N/A)
+     - E27
+     - 075d533
+   * - LVS
+     - no error beyond a stock block's
+     - pass
+     - E27
+     - 075d533
+   * - DRC deck
+     - no class of error beyond a stock block's
+     - pass on 72 of 360 windows drawn by the command
+     - E27
+     - 075d533
+   * - Equivalence, RTL match, structure, crossings
+     - pass
+     - pass
+     - E27
+     - 075d533
+   * - Placement, macros, grid
+     - pass
+     - pass
+     - E27
+     - 075d533
+   * - Power
+     - from the workload
+     - 123.9 mW at TT (estimate)
+     - E27
+     - 075d533
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.60% on VDD, 1.35% on VSS (estimate)
+     - E27
+     - 075d533
+   * - Bench on the synthesized and final netlists
+     - pass
+     - 24 of 24
+     - E27
+     - 075d533
+   * - SDC, constrained, exceptions
+     - pass
+     - pass
+     - E27
+     - 075d533
+   * - Record (E13's figures, E24's wire length)
+     - within the recorded margins
+     - pass, wire length 792,970 um against 790,475
+     - E27
+     - 075d533
+   * - Scan
+     - 8 chains, no bit lost
+     - 8 chains of 1,629 to 1,630 flops, no bit lost
+     - R9
+     - 075d533
+   * - Four-state reset
+     - no control output unknown
+     - none unknown on the final netlist
+     - R9
+     - 075d533
+   * - Bus plan
+     - placed design follows it
+     - 46 of 46 rules
+     - R9
+     - 075d533
+
 RTL freeze
 ----------
 

@@ -104,6 +104,9 @@ R20   939ecaa   72c28ac   ECO round 2 -21.4      -240.7    +2.1       0        0
 R21   8de5b2e   8de5b2e   sign-off    +6.6       0         -32.1      0        0     8,523
 T21   8de5b2e   work tree clock tree  +19.4      0         +5.4       -        -     8,523
 T22   8de5b2e   work tree clock tree  -67.8      -1,622.4  +4.0       -        -     8,523
+R22   8de5b2e   aa51531   sign-off    +6.8       0         +4.5       0        0     -
+T23   8de5b2e   work tree ECO est.    +6.0       0         +5.1       -        -     -
+T24   8de5b2e   2df96df   det. route  -          -         -          -        -     -
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -293,6 +296,24 @@ T22   8de5b2e   work tree clock tree  -67.8      -1,622.4  +4.0       -        -
   parasitics and not adopted. T22 (same record) added to T21 a third choice
   of the SRAM taps and the port branch moves on a global route inside the
   tree stage; judged the same way and not adopted.
+- R22 ("Sign-off ECO on R21"): R21's build folder taken on from its Vt step
+  by the sign-off ECO of 7955668 and the second Vt step of aa51531 (the
+  first Vt step, run again, wrote R21's database byte for byte), then the
+  final stage, GDS, views and own checks. Its slack is the sign-off
+  command's. E31 is ``signoff run --record`` on R22 beside the own checks:
+  SIGNOFF FAIL, but only on pending rows that no longer matched a miss and
+  on the views, not yet handed off; the own checks passed except the clock
+  report (SRAM advance at FF). E32 is the same run with R22's views handed
+  off and those rows removed. The first sign-off ECO run of 25160a5
+  stopped at fill (DPL-0050) after routing.
+- T23 (same record): the sign-off ECO with delay cells ahead of SRAM taps,
+  judged on the placement estimate in ``ECO_ESTIMATE_ONLY`` mode on R21's
+  Vt step database, in a work folder. Slack is the estimate after repair.
+  Not adopted.
+- T24 (same record): flow/eco_sram.tcl of 2df96df, then with the access
+  points taken before the incremental global route, on R22's second Vt
+  step database in a work folder. Both runs stopped in detailed routing on
+  DRT-1231; the stage stays outside the flow.
 - TG1 ("Estimate against extraction"): the global route stage's commands
   on R9's tree database in a work session, with two repair passes on the
   final routes, then detailed routing and extraction without fill and
