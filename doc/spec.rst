@@ -396,9 +396,9 @@ SRAMs have more than 200 ps of setup to spare at SS and their write hold more
 than 120 ps at FF, so the miss costs no timing. flow/eco_sram.tcl (``make
 eco-sram``) gives each SRAM that leads by more than 85 ps delay cells
 (``HB4xp67``, about 30 ps each at FF) ahead of its tap, on the routed and
-extracted wires, so that the tap still drives the SRAM's clock wire. It
-stopped in detailed routing with a scan enable pin left without an access
-point (DRT-1231), and no stage of the flow reads its result.
+extracted wires, so that the tap still drives the SRAM's clock wire. Its
+detailed routing leaves a scan enable pin beside a new cell without an
+access point (DRT-1231), so no stage of the flow reads its result.
 
 Scan
 ----
