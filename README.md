@@ -124,7 +124,9 @@ Open:
   flow/stations.tcl, and flow/eco.tcl and flow/eco_signoff.tcl carry their
   own copies of the routing procs in flow/eco_routes.tcl, which only
   flow/eco_sram.tcl sources, because changing them would rebuild R22's ECO
-  stages.
+  stages; the ECO, Vt and sign-off ECO scripts also repeat their timing
+  summary and stage timer procs (the duplicates listing of the change from
+  17afc95 names 11 pairs).
 - The final ECO round of flow/eco.tcl, which moves SRAM clock taps, is not
   run by the flow; it ran last at commit 4dfb289 (runs R18 and R19).
 
