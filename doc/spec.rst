@@ -397,8 +397,8 @@ than 120 ps at FF, so the miss costs no timing. flow/eco_sram.tcl (``make
 eco-sram``) gives each SRAM that leads by more than 85 ps delay cells
 (``HB4xp67``, about 30 ps each at FF) ahead of its tap, on the routed and
 extracted wires, so that the tap still drives the SRAM's clock wire. Its
-detailed routing leaves a scan enable pin beside a new cell without an
-access point (DRT-1231), so no stage of the flow reads its result.
+detailed routing stops on a scan enable pin without an access point
+(DRT-1231), so no stage of the flow reads its result.
 
 Scan
 ----

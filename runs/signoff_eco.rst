@@ -122,10 +122,10 @@ taken in the same order as in the ECO rounds:
 
    [ERROR DRT-1231] Pin stash.entry_context\[305\]$_DFF_P_/SE does not have access point
 
-A new delay cell legalized beside that flop probably takes its scan enable's
-access, and the net is routed again without one. The stage is kept outside
-the flow (``make eco-sram``), and the SRAM advance stays open in
-signoff/pending.
+That flop lies at (31.7, 50.0) um in R22, more than 65 um from every tap
+and delay cell, so a new cell beside it is not the cause; the cause was not
+found. The stage is kept outside the flow (``make eco-sram``), and the SRAM
+advance stays open in signoff/pending.
 
 Not checked
 -----------
