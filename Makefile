@@ -43,6 +43,7 @@ ECO_SIGNOFF_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_signoff.tcl $
 SIGNOFF_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONSTRAINTS) $(FLOW)/9_eco_signoff.odb
 ECO_SRAM_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_routes.tcl flow/eco_sram.tcl $(CONSTRAINTS) \
   $(FLOW)/9_eco_signoff_vt.odb
+ECO_CLEAN_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_routes.tcl flow/eco_clean.tcl $(FLOW)/9_eco_sram.odb
 FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco_signoff_vt.odb
 GDS_INPUTS := flow/gds.sh $(FLOW)/final.odb
 
@@ -86,6 +87,9 @@ $(STAMPS)/signoff_vt.sha: $(SIGNOFF_VT_INPUTS) FORCE
 $(STAMPS)/eco_sram.sha: $(ECO_SRAM_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(ECO_SRAM_INPUTS) $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
 
+$(STAMPS)/eco_clean.sha: $(ECO_CLEAN_INPUTS) FORCE
+	@python3 flow/stamp.py $@ $(ECO_CLEAN_INPUTS) $(SETTINGS) ROUTE_THREADS=$(ROUTE_THREADS)
+
 $(STAMPS)/final.sha: $(FINAL_INPUTS) FORCE
 	@python3 flow/stamp.py $@ $(FINAL_INPUTS) $(SETTINGS)
 
@@ -103,7 +107,7 @@ groute: $(FLOW)/7_groute.odb
 route: $(FLOW)/8_route.odb
 eco: $(FLOW)/9_eco.odb
 eco-signoff: $(FLOW)/9_eco_signoff_vt.odb
-eco-sram: $(FLOW)/9_eco_sram.odb
+eco-sram: $(FLOW)/9_eco_sram_clean.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -163,12 +167,19 @@ $(FLOW)/9_eco_signoff_vt.odb: $(STAMPS)/signoff_vt.sha
 	VT_INPUT=9_eco_signoff VT_OUTPUT=9_eco_signoff_vt $(OPENROAD) -log $(LOGS)/9_eco_signoff_vt.log flow/eco_vt.tcl \
 	  > /dev/null || { tail -n 30 $(LOGS)/9_eco_signoff_vt.log; exit 1; }
 
-# The SRAM clock ECO gives SRAMs that lead the register mean by too much at FF delay cells ahead of their taps.
-# It is a trial on the second Vt step's database and no later stage reads its result.
+# The SRAM clock ECO gives SRAMs that lead the register mean by too much at FF a later clock, on the second Vt
+# step's routed wires. It and its marker clean-up are trials: no stage of the flow reads their databases yet.
 $(FLOW)/9_eco_sram.odb: $(STAMPS)/eco_sram.sha
 	@mkdir -p $(LOGS); echo "openroad flow/eco_sram.tcl, $(ROUTE_THREADS) threads"; \
 	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	  -log $(LOGS)/9_eco_sram.log flow/eco_sram.tcl > /dev/null || { tail -n 30 $(LOGS)/9_eco_sram.log; exit 1; }
+
+# The nets of the markers that the SRAM clock ECO's route leaves lose their wires and are routed again together.
+$(FLOW)/9_eco_sram_clean.odb: $(STAMPS)/eco_clean.sha
+	@mkdir -p $(LOGS); echo "openroad flow/eco_clean.tcl, $(ROUTE_THREADS) threads"; \
+	CLEAN_INPUT=9_eco_sram CLEAN_OUTPUT=9_eco_sram_clean CLEAN_MARKERS=eco_sram_drc.rpt NUM_THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(LOGS)/9_eco_sram_clean.log flow/eco_clean.tcl \
+	  > /dev/null || { tail -n 30 $(LOGS)/9_eco_sram_clean.log; exit 1; }
 
 # The final stage also writes the netlist, DEF and SPEF beside the database.
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v &: $(STAMPS)/final.sha

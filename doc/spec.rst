@@ -392,13 +392,21 @@ its database is the final one.
 Six SRAM clocks still lead the register mean by 92 to 120 ps at FF, above
 the tree's 90 ps, because the tree stage aims the taps on the placement
 estimate (section Clock tree). The read paths of these
-SRAMs have more than 200 ps of setup to spare at SS and their write hold more
-than 120 ps at FF, so the miss costs no timing. flow/eco_sram.tcl (``make
-eco-sram``) gives each SRAM that leads by more than 85 ps delay cells
-(``HB4xp67``, about 30 ps each at FF) ahead of its tap, on the routed and
-extracted wires, so that the tap still drives the SRAM's clock wire. Its
-detailed routing stops on a scan enable pin without an access point
-(DRT-1231), so no stage of the flow reads its result.
+SRAMs have more than 200 ps of setup to spare at SS and their inputs more
+than 120 ps of hold at FF, so the miss costs no timing.
+
+flow/eco_sram.tcl (``make eco-sram``) gives each SRAM that leads by more
+than 85 ps at FF a twin of its tap beside the tap, which takes over the
+SRAM's clock wire. Where the twin's own delay is not enough, delay cells
+(``HB4xp67``, about 30 ps each at FF) go between tap and twin. A delay cell
+cannot drive the SRAM's clock pin itself, and the tap's input stays where
+it is, because a net of the register tree that is routed again moves every
+clock below it. The router can stop on a kept wire that meets a pin in a
+routing window holding none of that pin's access points (DRT-1231), and
+the net it names then loses its wire and is routed again. A clean-up stage
+(flow/eco_clean.tcl) routes again both nets of every marker that the ECO's
+route leaves, and fails if one remains. No stage of the flow reads their
+result yet.
 
 Scan
 ----

@@ -82,8 +82,37 @@ proc open_eco_routes {} {
   return $access_before
 }
 
+# The router can stop on a kept net whose wire meets one of its pins in a routing window that holds none of that
+# pin's access points (DRT-1231). The net named in the message then loses its wire and is routed from its guide in
+# the next attempt. Returns the nets treated so.
+proc route_detailed {drc_report} {
+  set block [ord::get_db_block]
+  set rerouted {}
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return $rerouted
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin] || [llength $rerouted] == 4} {
+      error "route_detailed: $message"
+    }
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[lsearch -exact $rerouted [$net getName]] >= 0 || [$net getWire] eq "NULL"} {
+      error "route_detailed: $pin stops the router again"
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted [$net getName]
+    puts "route_detailed: $pin has no access point in its routing window, [$net getName] is routed again"
+  }
+}
+
 # After the edits: new and resized cells are legalized with every other cell locked, and the changed nets and
-# those whose access points moved lose their wires and are routed again. Returns the number of such nets.
+# those whose access points moved lose their wires and are routed again. Returns the number of such nets and the
+# nets that the detailed route had to take up again.
 proc route_eco_changes {signatures masters access_before congestion_report drc_report} {
   set block [ord::get_db_block]
   set locked {}
@@ -126,11 +155,11 @@ proc route_eco_changes {signatures masters access_before congestion_report drc_r
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
   restore_wires $held_wires
-  detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+  set rerouted [route_detailed $drc_report]
 
   filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
   check_placement -verbose
   global_connect
-  return $changed_nets
+  return [list $changed_nets $rerouted]
 }

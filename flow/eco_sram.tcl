@@ -4,8 +4,10 @@ source [file join [file dirname [info script]] eco_routes.tcl]
 
 # SRAM CLOCK ECO
 # The sign-off ECO's repeaters move the register mean and leave some SRAM clocks far ahead of it. On the routed
-# and extracted wires, an SRAM that leads the mean by more than 85 ps at FF gets delay cells ahead of its tap,
-# so that the tap still drives the SRAM's clock wire and the slew at the SRAM pin stays as it was.
+# and extracted wires, an SRAM that leads the mean by more than 85 ps at FF gets a twin of its tap beside the tap,
+# which takes over the SRAM's clock wire, with delay cells between tap and twin where one buffer is not enough. The
+# tap's input net and the register tree keep their routed wires, because routing a tree net again moves the clocks
+# of every tap and register on it.
 read_checkpoint $build_dir/9_eco_signoff_vt.odb
 read_parasitics $build_dir/9_eco_signoff_vt.spef
 set ::clock_tree_built 1
@@ -14,7 +16,8 @@ set_propagated_clock [all_clocks]
 
 set advance_limit 85.0
 set advance_aim 70.0
-set delay_cell_ff 30.0        ;# HB4xp67 ahead of a tap input
+set twin_ff 15.0              ;# tap twin driving the SRAM clock pin
+set delay_cell_ff 30.0        ;# HB4xp67 ahead of the twin
 
 proc timing_summary {} {
   return [list \
@@ -62,8 +65,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set access_before [open_eco_routes]
 
 # DELAY CELLS
-# Each cell takes about 30 ps at FF and 55 ps at SS. The SRAMs that lead by most have read paths with more than
-# 200 ps of setup to spare at SS, and their write hold gains from the later clock.
+# A delay cell takes about 30 ps at FF and 55 ps at SS, and cannot drive the SRAM's clock pin itself. The later
+# clock is taken from the setup of the SRAM's read paths and the hold of its inputs, which keep more than 200 ps
+# at SS and 120 ps at FF on the SRAMs that lead most.
 set delayed {}
 dict for {name advance} $advances_before {
   if {$advance <= $advance_limit} {
@@ -73,15 +77,18 @@ dict for {name advance} $advances_before {
   if {$tap eq "NULL" || ![string match sram_clock_tap_* [[$tap getInst] getName]]} {
     error "eco_sram: $name is not driven by an SRAM clock tap"
   }
-  set tap [$tap getInst]
-  lassign [$tap getLocation] x y
+  lassign [[$tap getInst] getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set cells [expr {max(1, round(($advance - $advance_aim) / $delay_cell_ff))}]
-  set load [get_pins [$tap getName]/A]
-  for {set cell 0} {$cell < $cells} {incr cell} {
+  set cells [expr {max(0, round(($advance - $advance_aim - $twin_ff) / $delay_cell_ff))}]
+  set load [get_pins $name/clk]
+  for {set cell 0} {$cell <= $cells} {incr cell} {
     set cell_name eco_sram_delay_[llength $delayed]_$cell
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $load -location $location -buffer_name $cell_name \
+    set master HB4xp67_ASAP7_75t_L
+    if {$cell == 0} {
+      set master [[[$tap getInst] getMaster] getName]
+    }
+    insert_buffer -buffer_cell $master -load_pins $load -location $location -buffer_name $cell_name \
       -net_name ${cell_name}_net
     set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
     set load [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
@@ -92,13 +99,14 @@ dict for {name advance} $advances_before {
 # A database that needs no delay cell is passed on as it is.
 if {[llength $delayed] == 0} {
   set changed_nets 0
+  set rerouted_nets {}
   set drc_report {}
   write_db $build_dir/9_eco_sram.odb
   file copy -force $build_dir/9_eco_signoff_vt.spef $build_dir/9_eco_sram.spef
 } else {
   set drc_report $reports_dir/eco_sram_drc.rpt
-  set changed_nets [route_eco_changes $signatures $masters $access_before $reports_dir/eco_sram_congestion.rpt \
-    $drc_report]
+  lassign [route_eco_changes $signatures $masters $access_before $reports_dir/eco_sram_congestion.rpt \
+    $drc_report] changed_nets rerouted_nets
   write_db $build_dir/9_eco_sram.odb
 
   # Extraction runs after the database is written, because it takes the router's patches off the wires.
@@ -130,11 +138,12 @@ foreach label {setup_wns_ss_ps setup_tns_ss_ps hold_wns_ff_ps hold_tns_ff_ps max
   puts $report [format "%-22s %12s %12s" $label $before $after]
 }
 puts $report ""
-puts $report "delayed_srams     [llength $delayed] (advance at FF before, delay cells)"
+puts $report "delayed_srams     [llength $delayed] (advance at FF before, delay cells ahead of the tap twin)"
 foreach entry $delayed {
   puts $report [format "  %-50s %7s ps  %d" {*}$entry]
 }
 puts $report "changed_nets      $changed_nets"
+puts $report "rerouted_nets     [llength $rerouted_nets] [join $rerouted_nets]"
 puts $report "drc_violations    $drc_count"
 puts $report ""
 puts $report "SRAM advance at FF (ps)  before  after"

@@ -107,6 +107,10 @@ T22   8de5b2e   work tree clock tree  -67.8      -1,622.4  +4.0       -        -
 R22   8de5b2e   aa51531   sign-off    +6.8       0         +4.5       0        0     -
 T23   8de5b2e   work tree ECO est.    +6.0       0         +5.1       -        -     -
 T24   8de5b2e   2df96df   det. route  -          -         -          -        -     -
+T25   8de5b2e   work tree det. route  +3.9       0         +1.5       -        42    -
+T26   8de5b2e   work tree det. route  -85.8      -587.4    -47.0      -        12    -
+T27   8de5b2e   work tree det. route  -102.4     -712.3    -43.4      -        164   -
+T28   8de5b2e   work tree det. route  +6.8       0         +2.9       -        14    -
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -314,6 +318,12 @@ T24   8de5b2e   2df96df   det. route  -          -         -          -        -
   points taken before the incremental global route, on R22's second Vt
   step database in a work folder. Both runs stopped in detailed routing on
   DRT-1231; the stage stays outside the flow.
+- T25 to T27 ("SRAM clock ECO on R22"): flow/eco_sram.tcl on R22's second
+  Vt step database in its build folder, with the router's stop on DRT-1231
+  treated by a second attempt: delay cells ahead of the taps (T25), between
+  tap and SRAM at the tap (T26), at the SRAM clock pin (T27), and a twin of
+  the tap with delay cells ahead of it (T28). Slack is the stage's own after
+  extraction, DRC the markers left by the router.
 - TG1 ("Estimate against extraction"): the global route stage's commands
   on R9's tree database in a work session, with two repair passes on the
   final routes, then detailed routing and extraction without fill and

@@ -12,7 +12,7 @@ clocks on the routed wires:
    fail slew/func/TT: 69.886 ps (at most 60), range.gen_slot[0].range_slot.read_select_4$_DFF_P_/CLK;
         16 of 13035 pins over
 
-Runs R22 and R23 took R21's databases up to the Vt step unchanged (same
+Run R22 took R21's databases up to the Vt step unchanged (same
 content stamps) and added the stages below, in R21's build folder.
 
 Diagnosis
@@ -113,19 +113,11 @@ register mean at 267.3 ps at FF where the routed R22 reads 289.5 ps, so it
 chose the wrong SRAMs (slots 1, 3, 4 and 6), and it was not adopted.
 
 Trial T24 ran flow/eco_sram.tcl (commit 2df96df) on R22's second Vt step
-database in a work folder: one ``HB4xp67`` ahead of the tap of each SRAM
-leading by more than 85 ps, two where it leads by more than 115 ps. Both
-runs stopped in detailed routing, the second after the access points were
-taken in the same order as in the ECO rounds:
-
-.. code-block:: text
-
-   [ERROR DRT-1231] Pin stash.entry_context\[305\]$_DFF_P_/SE does not have access point
-
-That flop lies at (31.7, 50.0) um in R22, more than 65 um from every tap
-and delay cell, so a new cell beside it is not the cause; the cause was not
-found. The stage is kept outside the flow (``make eco-sram``), and the SRAM
-advance stays open in signoff/pending.
+database in a work folder, with one or two ``HB4xp67`` cells ahead of the
+taps of the SRAMs leading by more than 85 ps. Both of its runs stopped in
+detailed routing on DRT-1231, on a scan enable pin far from every new cell.
+The record "SRAM clock ECO on R22" gives the diagnosis and the trials that
+followed.
 
 Not checked
 -----------

@@ -111,20 +111,22 @@ Open:
   and context tables and range slots 4, 6, 8 and 10) lead the register mean
   by 92 to 120 ps at FF, against a window of 45 to 90 ps (signoff/pending,
   `clock_report`). Their read paths keep more than 200 ps of setup at SS.
-  flow/eco_sram.tcl puts delay cells ahead of those taps on the routed
-  database, but its detailed routing stopped twice on a scan enable pin
-  left without an access point (DRT-1231), so it is not part of the flow
-  (record "Sign-off ECO on R21"). Until this target is met, the design is
-  not signed off, and release 1.0 waits.
+  The SRAM clock ECO (`make eco-sram`) is not yet part of the flow. Its
+  router stop (DRT-1231) is now treated by routing the named net again, but
+  delay cells ahead of the taps moved other SRAM and register clocks and
+  left 42 markers (T25), and delay cells driving the SRAM clock pins broke
+  timing (T26, T27); record "SRAM clock ECO on R22". Until this target is
+  met, the design is not signed off, and release 1.0 waits.
 - R22 was built in R21's folder from the Vt step on; a `make signoff` of the
   current commit from an empty folder has not run (R21 took 5 hours
   20 minutes to the views beside other runs).
 - Repeated code: flow/size_by_unit.tcl repeats the synthesis steps of
   flow/synth.tcl, flow/picture.tcl the floorplan queries of
   flow/stations.tcl, and flow/eco.tcl and flow/eco_signoff.tcl carry their
-  own copies of the routing procs in flow/eco_routes.tcl, which only
-  flow/eco_sram.tcl sources, because changing them would rebuild R22's ECO
-  stages; the ECO, Vt and sign-off ECO scripts also repeat their timing
+  own copies of the routing procs in flow/eco_routes.tcl, which only the
+  SRAM clock ECO and its clean-up source, because changing them would
+  rebuild R22's ECO stages (the retry on DRT-1231 is in flow/eco_routes.tcl
+  alone); the ECO, Vt and sign-off ECO scripts also repeat their timing
   summary and stage timer procs (the duplicates listing of the change from
   17afc95 names 11 pairs).
 - The final ECO round of flow/eco.tcl, which moves SRAM clock taps, is not
@@ -157,7 +159,7 @@ that runs repeat.
 | `make ci` | model tests, the four-state reset check, the sign-off function checks, the flow through placement, the floorplan and bus plan checks and `signoff run --early` |
 | `make bench` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make synth floorplan pdn scan place cts groute route eco eco-signoff final gds` | flow stages, each saving a checkpoint in `build/flow` (`eco-signoff` is the sign-off ECO with its Vt step) |
-| `make eco-sram` | the SRAM clock ECO on the second Vt step's database, outside the flow |
+| `make eco-sram` | the SRAM clock ECO and its marker clean-up on the second Vt step's database, outside the flow |
 | `make views` | the hand-off views in `build/flow/views` |
 | `make signoff` | the whole flow to GDS and the views, then the own checks beside the full `signoff run` (R21: 5 hours 20 minutes from an empty folder to the views beside other runs, then 26 minutes for the sign-off command at 8 jobs); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv in the same run, and `SIGNOFF_JOBS` sets the command's jobs |
 | `make own-checks` | clock report, scan shift simulation, latency and four-state check on the final netlist, cell mix and outline, bus plan |
