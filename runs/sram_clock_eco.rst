@@ -98,7 +98,8 @@ and 6 stay within 1.9 ps of the window's edge. The route left 14 markers,
 all between the new SRAM clock nets and kept wires (among them the tree net
 ``delaynet_56_clk``). A new stage (flow/eco_clean.tcl) takes the wires off
 both nets of every marker that the ECO route leaves, routes them again
-together, and fails if a marker remains.
+together, and fails if a marker remains. On T28 it routed the 12 nets of
+the 14 markers again and left none.
 
 Not checked
 -----------

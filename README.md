@@ -112,11 +112,13 @@ Open:
   by 92 to 120 ps at FF, against a window of 45 to 90 ps (signoff/pending,
   `clock_report`). Their read paths keep more than 200 ps of setup at SS.
   The SRAM clock ECO (`make eco-sram`) is not yet part of the flow. Its
-  router stop (DRT-1231) is now treated by routing the named net again, but
-  delay cells ahead of the taps moved other SRAM and register clocks and
-  left 42 markers (T25), and delay cells driving the SRAM clock pins broke
-  timing (T26, T27); record "SRAM clock ECO on R22". Until this target is
-  met, the design is not signed off, and release 1.0 waits.
+  router stop (DRT-1231) is now treated by routing the named net again.
+  Delay cells ahead of the taps moved other clocks (T25) and delay cells
+  driving the SRAM clock pins broke timing (T26, T27), while a twin of each
+  tap with delay cells ahead of it brought every SRAM to 56.7 to 88.7 ps
+  with slack held and, after the clean-up stage, no router marker (T28);
+  record "SRAM clock ECO on R22". Until the flow reads that result and it
+  signs off, the design is not signed off, and release 1.0 waits.
 - R22 was built in R21's folder from the Vt step on; a `make signoff` of the
   current commit from an empty folder has not run (R21 took 5 hours
   20 minutes to the views beside other runs).
