@@ -44,7 +44,7 @@ SIGNOFF_VT_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_vt.tcl $(CONST
 ECO_SRAM_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_routes.tcl flow/eco_sram.tcl $(CONSTRAINTS) \
   $(FLOW)/9_eco_signoff_vt.odb
 ECO_CLEAN_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/eco_routes.tcl flow/eco_clean.tcl $(FLOW)/9_eco_sram.odb
-FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco_signoff_vt.odb
+FINAL_INPUTS := flow/setup.tcl flow/rvt_buffers.tcl flow/final.tcl $(CONSTRAINTS) $(FLOW)/9_eco_sram_clean.odb
 GDS_INPUTS := flow/gds.sh $(FLOW)/final.odb
 
 # STAMPS
@@ -168,7 +168,7 @@ $(FLOW)/9_eco_signoff_vt.odb: $(STAMPS)/signoff_vt.sha
 	  > /dev/null || { tail -n 30 $(LOGS)/9_eco_signoff_vt.log; exit 1; }
 
 # The SRAM clock ECO gives SRAMs that lead the register mean by too much at FF a later clock, on the second Vt
-# step's routed wires. It and its marker clean-up are trials: no stage of the flow reads their databases yet.
+# step's routed wires.
 $(FLOW)/9_eco_sram.odb: $(STAMPS)/eco_sram.sha
 	@mkdir -p $(LOGS); echo "openroad flow/eco_sram.tcl, $(ROUTE_THREADS) threads"; \
 	NUM_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
@@ -231,7 +231,7 @@ clock-report: $(FLOW)/final.odb
 # Stage outputs by content, to compare two builds of one commit stage by stage.
 STAGE_FILES := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb 6_cts.odb 7_groute.odb 8_route.odb \
   8_route.spef 9_eco_1.odb 9_eco_2.odb 9_eco_3.odb 9_eco_4.odb 9_eco.odb 9_eco_signoff.odb 9_eco_signoff.spef \
-  9_eco_signoff_vt.odb final.odb final.def final.v final.spef final.gds
+  9_eco_signoff_vt.odb 9_eco_sram.odb 9_eco_sram.spef 9_eco_sram_clean.odb 9_eco_sram_clean.spef final.odb final.def final.v final.spef final.gds
 
 # A SPEF's header carries the time it was written, so that line is left out of its hash.
 hashes:

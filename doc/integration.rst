@@ -8,11 +8,14 @@ transaction layer to the west and the accelerator fabric to the east. The
 behaviour at the ports is defined in the tdi_lock interface note, and the
 structure in the tdi_lock specification.
 
-Every figure comes from run R22, the current layout, and its sign-off run
-E32. Most are taken from their reports, and the rest we measured on R22's
-final database, SPEF and GDS, as each paragraph says. Figures that rest on
-the typical-only SRAM model are marked as estimates. The committed views in
-``views/`` are those of R22.
+The current layout is run R23, which is run R22 with the SRAM clock ECO: 12
+cells on eight SRAM clock nets and 27 nets routed again, with every other
+wire kept. Figures marked R23 or E33 (its sign-off run) come from it, and
+the rest from R22 and its sign-off run E32; the ECO's changes can move
+those in their last digits. Most are taken from their reports, and the rest
+we measured on R22's final database, SPEF and GDS, as each paragraph says.
+Figures that rest on the typical-only SRAM model are marked as estimates.
+The committed views in ``views/`` are those of R23.
 
 Outline and pins
 ----------------
@@ -26,7 +29,7 @@ Macros                       22 SRAMs in a north and a south band           R22 
 Signal pins                  750 on the west edge, 680 on the east edge     R22 database
 Pins on north and south      none                                           R22 database
 Supply pins                  13 VDD and 14 VSS stripes on M9                R22 database
-Placed cells                 84,738                                         E32
+Placed cells                 84,750                                         E33
 ============================ ============================================ ===========================
 
 Every signal pin lies on the die edge, 0.24 um deep, on M4 (0.024 um wide)
@@ -194,11 +197,10 @@ measures the port registers on its own count (1,431) and finds them within
 of 50 ps (E32). The worst of them is ``stash.entry_stream[161]`` at every
 corner.
 
-R22 is not yet signed off, because its own clock report puts the SRAM clock
-advance (the register mean less the SRAM arrival) at 56.7 to 120.1 ps at FF,
-outside the window of 45 to 90 ps (R22 clock report). The die sees the SRAM
-clock only through the timing models, and every figure here that depends on
-it is an estimate.
+The SRAM clock advance (the register mean less the SRAM arrival) is 56.7 to
+88.7 ps at FF, within the window of 45 to 90 ps (R23 clock report). The die
+sees the SRAM clock only through the timing models, and every figure here
+that depends on it is an estimate.
 
 The port budgets count from the mean arrival at the registers, not from the
 ``clk`` pin. The die should therefore balance ``clk`` as a sink whose own

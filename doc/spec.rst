@@ -386,14 +386,17 @@ forward also give its hold its margin. The stage reports the function-mode
 hold of ``scan_en`` with the case analysis lifted, which is the shift mode's
 hold check, since hold does not depend on the period.
 
-The Vt step then runs a second time, on the sign-off ECO's routed wires, and
-its database is the final one.
+The Vt step then runs a second time, on the sign-off ECO's routed wires.
 
-Six SRAM clocks still lead the register mean by 92 to 120 ps at FF, above
-the tree's 90 ps, because the tree stage aims the taps on the placement
-estimate (section Clock tree). The read paths of these
-SRAMs have more than 200 ps of setup to spare at SS and their inputs more
-than 120 ps of hold at FF, so the miss costs no timing.
+SRAM clock ECO
+~~~~~~~~~~~~~~
+
+After the second Vt step, some SRAM clocks lead the register mean by more
+than the tree's 90 ps at FF (up to 120 ps on R22), because the tree stage
+aims the taps on the placement estimate (section Clock tree). The read
+paths of these SRAMs have more than 200 ps of setup to spare at SS and
+their inputs more than 120 ps of hold at FF, so the later clock costs no
+timing.
 
 flow/eco_sram.tcl (``make eco-sram``) gives each SRAM that leads by more
 than 85 ps at FF a twin of its tap beside the tap, which takes over the
@@ -405,8 +408,7 @@ clock below it. The router can stop on a kept wire that meets a pin in a
 routing window holding none of that pin's access points (DRT-1231), and
 the net it names then loses its wire and is routed again. A clean-up stage
 (flow/eco_clean.tcl) routes again both nets of every marker that the ECO's
-route leaves, and fails if one remains. No stage of the flow reads their
-result yet.
+route leaves, and fails if one remains. Its database is the final one.
 
 Scan
 ----

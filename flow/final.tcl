@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] rvt_buffers.tcl]
 
-read_checkpoint $build_dir/9_eco_signoff_vt.odb
+read_checkpoint $build_dir/9_eco_sram_clean.odb
 
 set block [ord::get_db_block]
 

@@ -111,6 +111,7 @@ T25   8de5b2e   work tree det. route  +3.9       0         +1.5       -        4
 T26   8de5b2e   work tree det. route  -85.8      -587.4    -47.0      -        12    -
 T27   8de5b2e   work tree det. route  -102.4     -712.3    -43.4      -        164   -
 T28   8de5b2e   7c36009   det. route  +6.8       0         +2.9       -        14    -
+R23   8de5b2e   HEAD      sign-off    +6.8       0         +4.4       0        0     -
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
@@ -318,6 +319,10 @@ T28   8de5b2e   7c36009   det. route  +6.8       0         +2.9       -        1
   points taken before the incremental global route, on R22's second Vt
   step database in a work folder. Both runs stopped in detailed routing on
   DRT-1231; the stage stays outside the flow.
+- R23 ("SRAM clock ECO on R22"): R22's build folder with the SRAM clock ECO
+  of T28 and its clean-up stage, read by the final stage, then the views and
+  ``make signoff`` (own checks and sign-off run E33, SIGNOFF PASS). Slack is
+  E33's.
 - T25 to T27 ("SRAM clock ECO on R22"): flow/eco_sram.tcl on R22's second
   Vt step database in its build folder, with the router's stop on DRT-1231
   treated by a second attempt: delay cells ahead of the taps (T25), between

@@ -101,8 +101,56 @@ both nets of every marker that the ECO route leaves, routes them again
 together, and fails if a marker remains. On T28 it routed the 12 nets of
 the 14 markers again and left none.
 
+Into the flow (R23)
+-------------------
+
+The final stage now reads the clean-up stage's database. R23 is R22's build
+folder with the SRAM clock ECO of 7c36009 and its clean-up, and the final
+stage, GDS, views and own checks run again on them. Its clock report passes
+at both corners:
+
+.. code-block:: text
+
+   corner FF  insertion_mean_ps 289.5  port_offset_worst_ps 13.3  sram_advance 56.7 to 88.7  result pass
+   corner SS  insertion_mean_ps 446.9  port_offset_worst_ps -19.0 sram_advance 56.5 to 141.7 result pass
+
+The register mean and the port registers did not move, because no net of
+the register tree but ``delaynet_56_clk`` was routed again, and that one by
+the clean-up stage. The final stage reads +6.8 ps of setup at SS and
++3.3 ps of hold at FF.
+
+With R23's views handed off, ``make signoff SIGNOFF_FLAGS=--record`` ran the
+own checks beside sign-off run E33:
+
+.. code-block:: text
+
+   build/flow/reports/clock_SS.txt:result                pass
+   build/flow/reports/clock_FF.txt:result                pass
+   scan-sim: PASS, 8 chains of 1629 to 1630 flops hold all 13033 scan flops, 6584 shift cycles with no bit lost or unknown
+   gate-latency: PASS, latency_cycles 9 and BENCH PASS in the workload run on build/flow/final.v
+   cell-mix: PASS, SLVT at most 35% of cells, 2.5:1 outline of 298.350 x 119.340 um
+   SIGNOFF PASS tdi_lock: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+============================== ================= =================
+Figure                         R22 (E32)         R23 (E33)
+============================== ================= =================
+Setup at SS                    +6.8 ps           +6.8 ps
+Hold, both modes, worst corner +4.5 ps (func FF) +4.4 ps (func FF)
+Port registers from the mean   33.4 ps (SS)      33.4 ps (SS)
+Clock pin slew at TT           49.5 ps           49.5 ps
+SRAM advance at FF             56.7 to 120.1 ps  56.7 to 88.7 ps
+Cells in the final database    84,738            84,750
+Own clock report               fail              pass
+============================== ================= =================
+
+E33 ran in a clone outside the project's working area, where the sign-off
+command finds no locked limits to compare, so its lock check did not apply.
+
 Not checked
 -----------
+
+- R23 was not built from an empty folder; its stages before the SRAM clock
+  ECO are R21's and R22's, kept by their content stamps.
 
 - The delays per cell (30 ps for ``HB4xp67``, 15 ps for the twin) are
   estimates, not measured on these nets.

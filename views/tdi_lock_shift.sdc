@@ -34,8 +34,8 @@ set_timing_derate -late 1.10 -cell_check $srams
 # arrival is added to a -max input delay and taken from a -max output delay, its early arrival likewise
 # for -min. With clk driven as above, in ps after the clock edge:
 #   corner  mean    register nearest the mean, early to late
-#   SS      446.9   data_6[100]$_DFF_P_, 412.9 to 480.8
-#   FF      289.5   status_queue.entry[672]$_SDFFCE_PN0P_, 268.5 to 310.4
+#   SS      446.9   data_6[464]$_DFF_P_, 413.0 to 480.8
+#   FF      289.5   data_3[494]$_DFF_P_, 268.5 to 310.4
 # The timing models measure every arc from the clk pin with this delay inside, so a top that times the
 # block through them must not add it again, and the figures are not set as clock latency.
 
