@@ -111,7 +111,7 @@ T25   8de5b2e   work tree det. route  +3.9       0         +1.5       -        4
 T26   8de5b2e   work tree det. route  -85.8      -587.4    -47.0      -        12    -
 T27   8de5b2e   work tree det. route  -102.4     -712.3    -43.4      -        164   -
 T28   8de5b2e   7c36009   det. route  +6.8       0         +2.9       -        14    -
-R23   8de5b2e   HEAD      sign-off    +6.8       0         +4.4       0        0     -
+R23   8de5b2e   df929ad   sign-off    +6.8       0         +4.4       0        0     -
 ===== ========= ========= =========== ========== ========= ========== ======== ===== =================
 
 - S1 and S2: the first synthesis at 16 and at 12 range slots, ideal clocks
