@@ -391,9 +391,9 @@ The Vt step then runs a second time, on the sign-off ECO's routed wires.
 SRAM clock ECO
 ~~~~~~~~~~~~~~
 
-After the second Vt step, some SRAM clocks lead the register mean by more
-than the tree's 90 ps at FF (up to 120 ps on R22), because the tree stage
-aims the taps on the placement estimate (section Clock tree). The read
+After the second Vt step, some SRAM clocks can lead the register mean by
+more than the tree's 90 ps at FF, because the tree stage aims the taps on
+the placement estimate (section Clock tree). The read
 paths of these SRAMs have more than 200 ps of setup to spare at SS and
 their inputs more than 120 ps of hold at FF, so the later clock costs no
 timing.
