@@ -13,8 +13,8 @@ than 85 ps at FF, six of them by more than the window's 90 ps.
 
 The SRAM clock ECO (flow/eco_sram.tcl, ``make eco-sram``) works on R22's
 second Vt step database with its SPEF and gives those SRAMs a later clock.
-Every trial below ran in R22's build folder, at 14 threads, and none of
-them is read by a later stage of the flow.
+Every trial below ran in R22's build folder at 14 threads, and only T28's
+result is read by the final stage (section Into the flow).
 
 The router's stop on a kept wire
 --------------------------------
@@ -45,9 +45,9 @@ holds the wire's end on the M2 bar but not the access point stops it. Why
 the sign-off ECO's route over the same wire did not stop was not found.
 
 The ECO routing procs now catch DRT-1231, take the wire off the net named
-in the message and route again, up to four times.
-In each trial below the first attempt stopped on the same pin and the
-second routed through (``rerouted_nets 1 net16334``).
+in the message and route again, up to four times. In each trial below the
+first attempt stopped on the same pin and the second routed through
+(``rerouted_nets 1 net16334``).
 
 Where the delay goes
 --------------------
@@ -151,7 +151,6 @@ Not checked
 
 - R23 was not built from an empty folder; its stages before the SRAM clock
   ECO are R21's and R22's, kept by their content stamps.
-
 - The delays per cell (30 ps for ``HB4xp67``, 15 ps for the twin) are
   estimates, not measured on these nets.
 - The cause of the router's stop on ``net16334`` is not found; the retry
